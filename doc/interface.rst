@@ -1,0 +1,382 @@
+Ribble-FLP interface
+====================
+
+Ribble-FLP takes one 64-byte beat per ``core_clk`` cycle from the link
+adapter, cuts up to four messages out of each beat and delivers them on four
+queue ports. Software loads the parsing tables over the register ring on
+``ring_clk``. This document gives what is seen at the ports and through the
+registers, fully enough to verify the block from. The parameter ``WINDOW``
+(written W below) is the crossbar window in bytes; the built design uses the
+value in the table of parameters.
+
+Parameters
+----------
+
+======== ======= ===========================================================
+Name     Value   Meaning
+======== ======= ===========================================================
+WINDOW   32      window of one slot's message, in bytes (legal 24 to 48)
+======== ======= ===========================================================
+
+Ports
+-----
+
+All ports but the ring ports are synchronous to the rising edge of
+``core_clk``. The ring ports are synchronous to ``ring_clk``.
+
+=================== ===== ====== ==========================================
+Port                Dir   Width  Function
+=================== ===== ====== ==========================================
+``core_clk``        in    1      core clock, 1.0 GHz (100 MHz in scan shift)
+``core_rst_n``      in    1      core reset, active low, asynchronous
+``beat_valid``      in    1      a beat is present
+``beat_first``      in    1      the beat is the first of a flit
+``beat_data``       in    512    beat bytes, byte i in bits 8i+7:8i
+``qN_valid``        out   1      queue N holds a message (N = 0 to 3)
+``qN_ready``        in    1      the consumer takes the message
+``qN_data``         out   128    message bytes, byte i in bits 8i+7:8i
+``qN_action``       out   8      action code of the message
+``qN_offset``       out   8      flit byte position of the message's byte 0
+``ring_clk``        in    1      ring clock, 100 MHz, asynchronous
+``ring_rst_n``      in    1      ring reset, active low, asynchronous
+``ring_in_valid``   in    1      a ring word arrives
+``ring_in_data``    in    64     ring word from the upstream node
+``ring_out_valid``  out   1      a ring word leaves
+``ring_out_data``   out   64     ring word to the downstream node
+``test_mode``       in    1      test mode: ring logic on ``core_clk``
+``scan_en``         in    1      scan shift enable
+``scan_in``         in    16     scan chain inputs
+``scan_out``        out   16     scan chain outputs
+``bist_mode``       in    1      memory test mode
+``bist_start``      in    1      starts the memory test
+``bist_done``       out   1      the memory test has finished
+``bist_fail``       out   1      a memory failed the test
+=================== ===== ====== ==========================================
+
+In functional use ``test_mode``, ``scan_en`` and ``bist_mode`` are held low.
+
+Flits and beats
+---------------
+
+A flit is 256 bytes and arrives as four beats in consecutive cycles, with
+``beat_first`` high on the first. Flit byte f is byte f mod 64 of beat
+f div 64. Idle cycles (``beat_valid`` low) fall between flits only. The port
+has no ready: the link partner holds 128 credits for each queue, spends one
+for each message that it sends to that queue and gets one back for each
+transfer on that queue's port.
+
+Framing
+~~~~~~~
+
+The framer counts the beats of a flit. The following are framing errors, and
+each adds one to the framing error counter:
+
+* a cycle without a valid beat after the first, second or third beat of a
+  flit (a missing beat),
+* a beat with ``beat_first`` high after the first, second or third beat of a
+  flit (the new beat then starts a new flit),
+* a valid beat with ``beat_first`` low when no flit is open (a stray beat;
+  each stray beat counts once).
+
+A flit with a framing error is dropped whole: none of its messages reaches a
+queue, and its descriptors count no descriptor error.
+
+Header match and profiles
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The header key is flit bytes 0 to 3, as a 32-bit number with byte 0 in bits
+7:0. The match table has 16 ternary entries. Entry i matches when it is
+enabled and ``(key & mask_i) == (value_i & mask_i)``. The lowest matching
+index wins and gives a profile number (0 to 7). A flit that matches no entry
+is dropped and adds one to the match error counter.
+
+Each of the eight profiles holds a header shift s (0 to 15 bytes). The flit
+samples its profile number and shift once, at its first beat, so a table
+write takes effect for the flits whose first beat is matched after the write
+has completed. A write that completes in the cycle in which a first beat is
+matched is seen by the next flit.
+
+Slots and windows
+~~~~~~~~~~~~~~~~~
+
+The realigned flit drops the first s bytes: realigned byte r is flit byte
+r + s, and is zero where r + s is 256 or more. Realigned beat j covers
+realigned bytes 64j to 64j + 63, and its slot k (0 to 3) starts at realigned
+byte 64j + 16k. Window byte i of slot k of beat j is realigned byte
+64j + 16k + i, for i from 0 to W - 1, so each window covers its own slot and
+the next W - 16 bytes. Bytes from the next flit never enter a window.
+
+The format code of a slot is bits 3:0 of its window byte 0. The descriptor of
+slot k is entry ``{profile, format}`` (7 bits) of descriptor table k.
+
+Descriptors
+~~~~~~~~~~~
+
+A descriptor is one 64-bit word.
+
+======== ========== =========================================================
+Bits     Field      Meaning
+======== ========== =========================================================
+0        valid      the slot starts a message
+2:1      queue      target queue
+10:3     action     action code, copied to ``qN_action``
+16:11    offset     first byte of the message in the slot's window
+21:17    length     message length in bytes, 1 to 16
+22       span       the message covers the next slot
+63:23    reserved   must be zero
+======== ========== =========================================================
+
+A descriptor with valid low gives no message. A descriptor with valid high is
+a descriptor error, counted once and giving no message, when any of these
+holds:
+
+* length is 0 or above 16,
+* offset + length is above W,
+* a reserved bit is set,
+* the message reaches past the flit: s + 64j + 16k + offset + length is above
+  256.
+
+A slot is spanned when the slot before it in the same flit has a descriptor
+with valid and span high (on slot 0 of beats 1 to 3, that is slot 3 of the
+beat before). A spanned slot's descriptor is ignored: it gives no message and
+no descriptor error. The span flag of a descriptor with an error still spans.
+Slot 3 of the fourth beat spans nothing.
+
+A message holds window bytes offset to offset + length - 1 of its slot, as
+message bytes 0 to length - 1. Its flit offset is
+s + 64j + 16k + offset, which ``qN_offset`` carries.
+
+Each slot starts at most one message. A slot whose format packs several
+protocol messages delivers them as one message whose action code names the
+group.
+
+Queues
+------
+
+Order and content
+~~~~~~~~~~~~~~~~~
+
+Each queue delivers its messages in the order of their beats, and within a
+beat in slot order. On a transfer (``qN_valid`` and ``qN_ready`` high at a
+rising edge of ``core_clk``) the message leaves. ``qN_data`` holds message
+byte i in bits 8i+7:8i, and bytes from the length up are zero. Once
+``qN_valid`` is high it stays high, with ``qN_data``, ``qN_action`` and
+``qN_offset`` unchanged, until the transfer, unless a core reset is asserted.
+
+Capacity and overflow
+~~~~~~~~~~~~~~~~~~~~~
+
+A queue stores entries of up to two messages. The messages that one beat
+sends to one queue are paired in slot order: the first and second share an
+entry, and the third and fourth share a second entry. A queue holds at most
+128 entries, counted from the cycle after the crossbar stage until the
+transfer of the entry's last message. It therefore holds at least 128
+messages, and the link partner's 128 credits prevent overflow. If a beat's
+entry finds its queue full, the entry is dropped and the queue's sticky
+overflow flag is set. With the consumer stalled, the first 128 entries are
+kept and later ones are dropped.
+
+Rates and latency
+~~~~~~~~~~~~~~~~~
+
+The block takes one beat in every cycle without bubbles. A queue whose
+consumer keeps ``qN_ready`` high pops one message in every cycle in which it
+holds one, including under full load (every beat valid, four messages in
+every beat and each queue receiving four messages in every four beats). The
+latency from the ``core_clk`` edge that samples a beat at the pins to the
+edge at which its first message is presented with ``qN_valid`` high, at an
+empty queue, is 8 cycles; the limit is 12.
+
+Register ring
+-------------
+
+Ring words
+~~~~~~~~~~
+
+========= ========== ========================================================
+Bits      Field      Meaning
+========= ========== ========================================================
+63        type       0 request, 1 answer
+62:59     hop        hop count of a request
+58:56     opcode     0 read, 1 write, others reserved
+55:54     status     answer status: 0 done, 1 busy, 2 error
+53:48     tag        copied from the request into its answer
+47:32     address    register address
+31:0      data       write data, or read data in an answer
+========= ========== ========================================================
+
+A node takes a request whose hop count is zero and passes any other request
+with the count decreased by one. Answers pass every node unchanged. The node
+answers each request that it takes exactly once. The answer has type 1, hop
+0, the request's opcode, tag and address, and the status. Its data are the
+read data of a completed read, and else the request's data.
+
+Node timing
+~~~~~~~~~~~
+
+A word that passes a node leaves it one ``ring_clk`` cycle after it arrives,
+or two while the node's insertion buffer is in use. When an answer is ready
+in a cycle in which a word also passes, the answer leaves first and the
+passing word waits in the one-word insertion buffer. The buffer empties in
+the next cycle that brings no word or brings a request that the node takes.
+The node runs one access at a time. A request that it takes while an access
+is running is answered busy at once.
+
+Accesses
+~~~~~~~~
+
+The node hands each access to the core. Register accesses complete within
+ten ``core_clk`` cycles. A descriptor access waits for a cycle in which its
+table serves no beat. If 256 ``core_clk`` cycles pass without one, as under
+full load, the access is dropped and answered busy, and the table is
+unchanged. Software retries busy accesses, and loads descriptors between
+flits or on an idle link.
+
+Wide entries
+~~~~~~~~~~~~
+
+A 64-bit staging register, words S0 and S1, carries entries wider than 32
+bits.
+
+* A write of a match entry's word 0 or 1 writes S0 or S1. A write of word 2
+  commits the entry as value S0, mask S1 and the written control word.
+* A read of a match entry's word 0 loads S0 and S1 with the entry's value and
+  mask, and returns the value. A read of word 1 returns S1. A read of word 2
+  returns the control word.
+* A write of a descriptor's word 0 writes S0. A write of word 1 commits the
+  descriptor as bits 31:0 from S0 and bits 63:32 from the written data.
+* A read of a descriptor's word 0 reads the descriptor, loads S1 with its
+  bits 63:32 and returns bits 31:0. A read of word 1 returns S1.
+
+A write of a staging word completes at once. A busy or error answer changes
+neither the staging register nor any table.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses. An access to any other address, or with a
+reserved opcode, is answered error.
+
+=============== ======= =============== ====================================
+Address         Access  Name            Contents
+=============== ======= =============== ====================================
+0x0000          R       ID              0x52464C50
+0x0001          R       PARAMS          bits 5:0 WINDOW
+0x0002          R/W1C   STATUS          bits 3:0 overflow flag of queue 3:0
+                                        (write 1 to clear), bit 4 BIST done,
+                                        bit 5 BIST fail
+0x0003          R       BIST_FAIL       bits 3:0 descriptor table 3:0,
+                                        bits 11:4 queue banks (bit 4 + 2N + b
+                                        for bank b of queue N)
+0x0010          R/W     FRAME_ERRORS    framing errors, 16 bits, saturating
+0x0011          R/W     MATCH_ERRORS    flits without a match, 16 bits,
+                                        saturating
+0x0012          R/W     DESC_ERRORS     descriptor errors, 16 bits,
+                                        saturating
+0x0100 + 4i + w R/W     MATCH i         entry i (0 to 15), word w (0 to 2)
+0x0200 + p      R/W     PROFILE p       profile p (0 to 7), bits 3:0 shift
+0x1000 + 0x400t R/W     DESC t a        table t (0 to 3), entry a (0 to
++ 2a + w                                127), word w (0 or 1)
+=============== ======= =============== ====================================
+
+A write of any value to an error counter clears it. Read-only registers
+ignore writes and answer done. The match control word (word 2) holds enable
+in bit 0 and the profile number in bits 6:4; other bits read as zero.
+Unused bits of every register read as zero.
+
+Collisions
+----------
+
+============================================= ===============================
+Requests that meet                            Outcome
+============================================= ===============================
+match or profile write and a first beat's     the flit uses the old entry;
+match in one cycle                            the next flit sees the new one
+descriptor access and a beat that reads the   the beat wins; the access waits
+same table                                    for a free cycle, at most 256
+descriptor write and a later beat that uses   the beat reads the new value
+the entry
+two or three messages for one queue in one    paired in slot order into
+beat                                          entries, never reordered
+write and read of one queue bank in one cycle the read wins unless the
+                                              queue's write register is full;
+                                              the order of messages is kept
+pop and a new entry at an empty queue         the new entry waits behind the
+                                              popped one; order is kept
+ring access during a core reset               answered error
+request to a node with an access running      answered busy at once
+answer ready while a word passes              the answer leaves first
+============================================= ===============================
+
+Resets
+------
+
+Each reset masks its domain's output valids as soon as it is asserted. The
+domain's logic is reset synchronously from the second rising edge of its
+clock after the assertion to the fourth rising edge after the release, so
+both edges of the internal reset are synchronous. The domain takes its first
+input word at the fifth rising edge after the release.
+
+Core reset
+~~~~~~~~~~
+
+From the assertion of ``core_rst_n`` every ``qN_valid`` is low. The core's
+synchronous reset empties the
+pipeline and the queues, clears the match enables, the overflow flags, the
+error counters and the memory test results. The match values, masks and
+profile numbers, the profile table and the descriptor tables are kept.
+Beats that arrive from the assertion until the fourth edge after the release
+are dropped and are not counted as framing errors.
+
+A ring access that reaches the core during its reset, or that the reset
+interrupts, is answered error. After a core reset the link partner must
+restore every queue's 128 credits, once software has enabled the match
+entries, and before it sends another flit: messages that were queued or in
+flight at the reset are lost with their credits.
+
+Ring reset
+~~~~~~~~~~
+
+From the assertion of ``ring_rst_n``, ``ring_out_valid`` is low and ring
+words arriving at the node are ignored. The node forgets its insertion
+buffer and whether it waits for an answer. An access that had reached the
+core completes there, and its answer is discarded. A request for it that arrives while the discarded
+access is still running in the core is answered busy. Parsing goes on
+through a ring reset.
+
+Clocks and modes
+----------------
+
+========= =============================================== ==================
+Mode      Inputs                                          Clocks
+========= =============================================== ==================
+func      ``test_mode``, ``scan_en``, ``bist_mode`` low    core 1.0 ns,
+                                                          ring 10 ns
+shift     ``test_mode`` and ``scan_en`` high               core 10 ns drives
+                                                          every flop
+bist      ``bist_mode`` high                               core 1.0 ns
+========= =============================================== ==================
+
+Memory test
+-----------
+
+Memory test runs only on an idle block: no beats, no pending ring access and
+every queue empty. While ``bist_mode`` is high the block takes no beats and
+answers descriptor accesses error. A test starts when ``bist_start`` is high
+at a rising edge of ``core_clk`` with ``bist_mode`` high and no test running.
+It runs a March C- over 128 addresses on all twelve memories at once, with
+all-zero and all-one words; queue banks take part only at addresses 0 to 63.
+``bist_done`` rises when the test has finished, about 1,300 cycles after the
+start, and stays high, with ``bist_fail`` and BIST_FAIL, until the next start
+or a core reset. ``bist_fail`` is high when any memory read back a wrong word.
+The test leaves the memories' contents undefined: reload the descriptor
+tables after it.
+
+Memory enables
+--------------
+
+A memory is enabled only in a cycle that serves a valid beat at its stage, a
+pop (the read of an entry that is present, for the pop that will take it), a
+memory test access, or a ring access to a descriptor table. The
+requirement's list names the first three. The fourth is needed because the
+descriptor tables can be loaded only by writing them.

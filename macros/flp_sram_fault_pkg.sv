@@ -1,0 +1,18 @@
+// Memory fault injection for simulation
+package flp_sram_fault_pkg;
+
+  int unsigned desc_claimed = 0;
+  int unsigned bank_claimed = 0;
+
+  // Number the instances of each memory as they start
+  function automatic int unsigned claim_desc();
+    claim_desc = desc_claimed;
+    desc_claimed = desc_claimed + 1;
+  endfunction
+
+  function automatic int unsigned claim_bank();
+    claim_bank = bank_claimed;
+    bank_claimed = bank_claimed + 1;
+  endfunction
+
+endpackage
