@@ -6,7 +6,7 @@ adapter, cuts up to four messages out of each beat and delivers them on four
 queue ports. Software loads the parsing tables over the register ring on
 ``ring_clk``. This document gives what is seen at the ports and through the
 registers, fully enough to verify the block from. The parameter ``WINDOW``
-(written W below) is the crossbar window in bytes; the built design uses the
+(written W below) is the crossbar window in bytes. The built design uses the
 value in the table of parameters.
 
 Parameters
@@ -61,7 +61,7 @@ Flits and beats
 A flit is 256 bytes and arrives as four beats in consecutive cycles, with
 ``beat_first`` high on the first. Flit byte f is byte f mod 64 of beat
 f div 64. Idle cycles (``beat_valid`` low) fall between flits only. The port
-has no ready: the link partner holds 128 credits for each queue, spends one
+has no ready, because the link partner holds 128 credits for each queue, spends one
 for each message that it sends to that queue and gets one back for each
 transfer on that queue's port.
 
@@ -75,8 +75,8 @@ each adds one to the framing error counter:
   flit (a missing beat),
 * a beat with ``beat_first`` high after the first, second or third beat of a
   flit (the new beat then starts a new flit),
-* a valid beat with ``beat_first`` low when no flit is open (a stray beat;
-  each stray beat counts once).
+* a valid beat with ``beat_first`` low when no flit is open (a stray beat,
+  counted once for each such beat).
 
 A flit with a framing error is dropped whole: none of its messages reaches a
 queue, and its descriptors count no descriptor error.
@@ -179,13 +179,14 @@ kept and later ones are dropped.
 Rates and latency
 ~~~~~~~~~~~~~~~~~
 
-The block takes one beat in every cycle without bubbles. A queue whose
-consumer keeps ``qN_ready`` high pops one message in every cycle in which it
-holds one, including under full load (every beat valid, four messages in
-every beat and each queue receiving four messages in every four beats). The
-latency from the ``core_clk`` edge that samples a beat at the pins to the
-edge at which its first message is presented with ``qN_valid`` high, at an
-empty queue, is 8 cycles; the limit is 12.
+The block takes one beat in every cycle without bubbles. Full load means
+every beat valid, a message in every slot, and each queue receiving four
+messages in every four beats. Under full load with every ``qN_ready`` high,
+every queue transfers one message in every cycle once the first messages
+have arrived, and no queue's content grows. The latency is counted from the
+``core_clk`` edge that samples a beat at the pins to the edge at which its
+first message is presented with ``qN_valid`` high, at an empty queue. It is
+8 cycles, against the specification's limit of 12.
 
 Register ring
 -------------
@@ -281,7 +282,7 @@ Address         Access  Name            Contents
 
 A write of any value to an error counter clears it. Read-only registers
 ignore writes and answer done. The match control word (word 2) holds enable
-in bit 0 and the profile number in bits 6:4; other bits read as zero.
+in bit 0 and the profile number in bits 6:4. Its other bits read as zero.
 Unused bits of every register read as zero.
 
 Collisions
@@ -290,19 +291,19 @@ Collisions
 ============================================= ===============================
 Requests that meet                            Outcome
 ============================================= ===============================
-match or profile write and a first beat's     the flit uses the old entry;
-match in one cycle                            the next flit sees the new one
-descriptor access and a beat that reads the   the beat wins; the access waits
-same table                                    for a free cycle, at most 256
+match or profile write and a first beat's     the flit uses the old entry,
+match in one cycle                            and the next flit the new one
+descriptor access and a beat that reads the   the beat wins, and the access
+same table                                    waits at most 256 cycles
 descriptor write and a later beat that uses   the beat reads the new value
 the entry
 two or three messages for one queue in one    paired in slot order into
 beat                                          entries, never reordered
-write and read of one queue bank in one cycle the read wins unless the
-                                              queue's write register is full;
-                                              the order of messages is kept
-pop and a new entry at an empty queue         the new entry waits behind the
-                                              popped one; order is kept
+write and read of one queue bank in one cycle not seen at the port; order
+                                              is kept and full load still
+                                              pops every cycle
+pop and a new entry at an empty queue         the new entry follows the
+                                              popped one in order
 ring access during a core reset               answered error
 request to a node with an access running      answered busy at once
 answer ready while a word passes              the answer leaves first
@@ -331,7 +332,7 @@ are dropped and are not counted as framing errors.
 A ring access that reaches the core during its reset, or that the reset
 interrupts, is answered error. After a core reset the link partner must
 restore every queue's 128 credits, once software has enabled the match
-entries, and before it sends another flit: messages that were queued or in
+entries, and before it sends another flit. Messages that were queued or in
 flight at the reset are lost with their credits.
 
 Ring reset
@@ -339,23 +340,23 @@ Ring reset
 
 From the assertion of ``ring_rst_n``, ``ring_out_valid`` is low and ring
 words arriving at the node are ignored. The node forgets its insertion
-buffer and whether it waits for an answer. An access that had reached the
-core completes there, and its answer is discarded. A request for it that arrives while the discarded
-access is still running in the core is answered busy. Parsing goes on
-through a ring reset.
+buffer and whether it waits for an answer. An access that the node had
+already handed to the core is completed by the core, and its answer is
+discarded. An access that the node had handed over but the core had not yet
+seen is withdrawn and never runs. After the release, a request for the node
+that arrives while a discarded access is still running in the core is
+answered busy. Parsing goes on through a ring reset.
 
 Clocks and modes
 ----------------
 
-========= =============================================== ==================
-Mode      Inputs                                          Clocks
-========= =============================================== ==================
-func      ``test_mode``, ``scan_en``, ``bist_mode`` low    core 1.0 ns,
-                                                          ring 10 ns
-shift     ``test_mode`` and ``scan_en`` high               core 10 ns drives
-                                                          every flop
-bist      ``bist_mode`` high                               core 1.0 ns
-========= =============================================== ==================
+======= ============================================= =========================
+Mode    Inputs                                        Clocks
+======= ============================================= =========================
+func    ``test_mode``, ``scan_en``, ``bist_mode`` low core 1.0 ns, ring 10 ns
+shift   ``test_mode`` and ``scan_en`` high            core 10 ns, for every flop
+bist    ``bist_mode`` high, the other two low         core 1.0 ns, ring 10 ns
+======= ============================================= =========================
 
 Memory test
 -----------
@@ -365,8 +366,8 @@ every queue empty. While ``bist_mode`` is high the block takes no beats and
 answers descriptor accesses error. A test starts when ``bist_start`` is high
 at a rising edge of ``core_clk`` with ``bist_mode`` high and no test running.
 It runs a March C- over 128 addresses on all twelve memories at once, with
-all-zero and all-one words; queue banks take part only at addresses 0 to 63.
-``bist_done`` rises when the test has finished, about 1,300 cycles after the
+all-zero and all-one words. Queue banks take part only at addresses 0 to 63.
+``bist_done`` rises when the test has finished, at most 1,400 cycles after the
 start, and stays high, with ``bist_fail`` and BIST_FAIL, until the next start
 or a core reset. ``bist_fail`` is high when any memory read back a wrong word.
 The test leaves the memories' contents undefined: reload the descriptor

@@ -1,0 +1,185 @@
+Ribble-FLP design review
+========================
+
+Each row is a fault shown by working a concrete case through the design of
+the Ribble-FLP specification (specification.rst), with its fix and the run
+that covers it. R1 to R12 were found in the first version of the design. S1 to
+S6 are further cases in the queues, the descriptors and the resets. A
+testbench run is named by its plusarg (``+test=NAME``). The status column
+gives the result of the covering run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 27 15 10
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - At full load a read is issued from the state one cycle old, so a
+       message holds a place for four edges. Two read-ahead entries and the
+       output register give three places, and the queue pops on 3 cycles in
+       4 until the credits hold the link to 0.75 beats per cycle.
+     - high
+     - Three read-ahead entries, read data load an empty output register
+       directly, and a read is issued while there is room for it.
+     - workload
+     - not yet run
+   * - R2
+     - Lanes 0 and 2 to q0 on even beats. With entries fixed to lane halves,
+       q0 writes both banks on every even beat, reads nothing, and pops one
+       message in two cycles.
+     - high
+     - The steer stage packs a queue's messages of one beat into entries in
+       slot order, so two messages share one bank write.
+     - workload
+     - not yet run
+   * - R3
+     - An empty q0 gets entries in both banks on every beat. Writes win, so
+       its first message waits for a free bank and reaches the port at edge
+       13 or later, past the limit of 12.
+     - high
+     - An entry for an empty queue bypasses the bank into the read-ahead
+       buffer and reaches the port at edge 8.
+     - workload
+     - not yet run
+   * - R4
+     - A core reset after an odd number of accesses clears the core's
+       toggles. The next request's toggle then already matches the
+       acknowledge, so the ring node reports a write done that never runs. A ring reset with a
+       request pending makes the core execute the reset request word.
+     - high
+     - Request and answer words are not reset. The core takes its toggles
+       from the synchronized request on leaving reset, and a ring reset
+       discards the answer of an access in flight.
+     - core_reset, ring_reset
+     - not yet run
+   * - R5
+     - At full load every descriptor macro is read in every cycle, so a
+       descriptor write never gets a free cycle and the ring node never
+       answers.
+     - high
+     - After 256 core cycles without a free cycle the access is answered
+       busy and software retries. Descriptor accesses complete between
+       flits.
+     - tables
+     - not yet run
+   * - R6
+     - A descriptor write on an idle link enables a macro with no valid beat,
+       pop or memory test access, which the requirements' list forbids.
+     - medium
+     - A ring access to a descriptor table is the fourth cause, stated in
+       the specification and the README.
+     - SRAM enable assertion in every run
+     - not yet run
+   * - R7
+     - With a header shift of 4, a slot-3 message on the fourth beat takes
+       bytes 256 to 259 from the next flit or from stale data, so the same
+       flit gives different queue data.
+     - medium
+     - Window bytes past the end of the flit are forced to zero, and a
+       descriptor that reaches past the flit is a descriptor error.
+     - errors
+     - not yet run
+   * - R8
+     - An enabled match entry behind a closed clock gate survives a core
+       reset. A reset asserted mid-cycle with a transfer pending still hands
+       the consumer a message.
+     - medium
+     - Clock gates open during reset, and ``qN_valid`` and
+       ``ring_out_valid`` are masked from the assertion of the reset.
+     - core_reset, ring_reset
+     - not yet run
+   * - R9
+     - The queues alone need about 37,000 cells, so the block is near 66,000
+       at W = 32. ``WINDOW`` moves only about 3,000 cells between 32 and 24
+       and cannot reach 50,000.
+     - medium
+     - The estimate is 66,000 cells. ``WINDOW`` is set from the first
+       synthesis count and the planned size is corrected to that count. A
+       descriptor beyond the window is an error.
+     - first synthesis record in runs/, errors
+     - not yet run
+   * - R10
+     - A register behind a first-level gate and two buffers is clocked about
+       113 ps below the tap at the slow corner, and an ungated valid bit
+       about 30 ps, 83 ps apart before any wire.
+     - medium
+     - Ungated groups get the same depth through an always-enabled gate or
+       a matching delay cell.
+     - clock skew script on routed runs (none routed yet)
+     - not yet run
+   * - R11
+     - A descriptor write needs at least 77 bits in one ring word, and a
+       64-bit read answer has no bit to mark it, so another node can take it
+       as a request with a zero hop count.
+     - medium
+     - A ring word holds a type bit, hop count, opcode, address and 32 data
+       bits, and wide entries go through a staging register.
+     - tables
+     - not yet run
+   * - R12
+     - A March sweep over 128 addresses aliases bank address 64 onto 0 and
+       fails good banks. A sweep over 64 leaves half of each descriptor
+       table untested.
+     - low
+     - Sweep 128 addresses, and the bank wrappers neither enable nor
+       compare while address bit 6 is set.
+     - bist, bist_fault, bist on the final netlist
+     - not yet run
+   * - S1
+     - Full load that alternates two messages and none for a queue writes
+       every second cycle on alternating banks. With writes winning, the
+       reads fall on the written bank and the queue pops at half rate.
+     - high
+     - A read wins over a write to the same bank unless the queue's
+       one-entry write register is full.
+     - alternate
+     - not yet run
+   * - S2
+     - A slot whose format packs several protocol messages cannot send each
+       of them to its own queue, as the requirements ask.
+     - medium
+     - None. A descriptor describes one message per slot, and a packed slot
+       is delivered as one message whose action code names the group. This
+       is listed as an open deviation.
+     - random (the reference model delivers a packed slot as one message)
+     - not yet run
+   * - S3
+     - A reset asserted just before a clock edge reaches the descriptor
+       macros' enable and write pins within the cycle and can corrupt the
+       descriptor tables, which a core reset keeps.
+     - high
+     - Two further flops make the logic's reset synchronous at both edges.
+       The asynchronous reset masks only the output valids.
+     - core_reset, ring_reset
+     - not yet run
+   * - S4
+     - The ring node's answer is ready in a cycle in which another word
+       passes the node. The node has one output for two words, so one of
+       them is lost.
+     - high
+     - A one-word insertion buffer holds the passing word, and a second
+       request during an access is answered busy.
+     - tables
+     - not yet run
+   * - S5
+     - A core reset of a few cycles arrives while a table write is pending.
+       The write never runs, yet the ring node reports it done.
+     - high
+     - The core answers error for every request that it sees during its
+       reset.
+     - core_reset
+     - not yet run
+   * - S6
+     - After a core reset alone, the messages that were queued or in flight
+       are lost with their credits, and the link partner's credit count
+       stays short from then on.
+     - medium
+     - Fixed in the interface. The link restores every queue's 128 credits
+       after a core reset.
+     - core_reset
+     - not yet run

@@ -1,0 +1,495 @@
+Ribble-FLP specification
+========================
+
+Ribble-FLP is the receive flit parser of one x16 module of the die-to-die
+controller. Sixteen lanes at 32 GT/s deliver 512 bits per nanosecond, so the
+block takes one 64-byte beat on every cycle of a 1.0 GHz core clock, and a
+256-byte flit every four cycles. It chooses a protocol profile from the flit
+header, reads a descriptor for each of the beat's four 16-byte slots, cuts up
+to four messages out of the beat with a windowed byte crossbar and writes them
+into four typed queues. Each message leaves on a 128-bit valid/ready port with
+its action code and its byte position in the flit, as in the action-and-position
+results of Le Gal et al., "Protocol message parsing coprocessors" (ACM
+Transactions on Embedded Computing Systems, 2014), section 4.3. The parsing
+behaviour is held in tables that software loads over the register ring, so a
+new protocol needs no respin.
+
+The block is built flat in ASAP7 as one sign-off level, ``ribble_flp``, with
+twelve SRAM macros and an estimated 50,000 to 66,000 standard cells. A flat
+level lets one placement see the whole data flow from the west edge to the
+east edge. The ports, the registers and the behaviour that you verify against
+are given in the Ribble-FLP interface (interface.rst). This document describes
+how the block is built and derives its sizes and budgets.
+
+Data flow
+---------
+
+Beats enter at the west edge and messages leave at the east edge. The framer
+registers each beat and keeps the one before it in a hold register, so that
+the realigner can shift a flit by its profile's header shift (0 to 15 bytes)
+with bytes taken from the following beat. The match table compares the header
+key of the first beat with 16 ternary entries and gives the flit a profile,
+which the flit keeps for all four beats. The realigned beat is cut into four
+slots. The format code of each slot and the flit's profile address one of 128
+descriptors in that slot position's own table. Crossbar control turns the four
+descriptors into a source index and a valid bit for each of the 64 output
+bytes, and the crossbar builds four 16-byte message lanes from them. Each
+output byte takes one of W window bytes, where W is the parameter ``WINDOW``.
+The queues pack each beat's lanes into entries and keep them in their banks
+until the consumer pops them.
+
+The window of slot k starts at realigned byte 16k and is W bytes long, so the
+align stage builds 48 + W bytes (80 bytes at W = 32). With the largest header
+shift of 15 and the largest window of 48, the last byte needed is byte
+15 + 48 + 47 = 110 of the current beat and the one after it. The input and
+hold registers (128 bytes) therefore cover every legal setting.
+
+Pipeline
+--------
+
+Edge 0 is the ``core_clk`` edge that samples a beat at the pins.
+
+===== ========= ===========================================================
+Edge  Stage     Work
+===== ========= ===========================================================
+0     in        beat registered at the west edge
+1     frame     header matched on the first beat and the flit's profile
+                set, beat moved to the hold register as the next one enters
+2     align     beat realigned by the header shift, window of 48 + W bytes
+                built, four descriptor addresses registered
+3     describe  four descriptors read, the macro output serving as the
+                stage register
+4     select    source index and valid bit of each output byte registered
+5     cross     four lanes registered with queue, action code and flit
+                offset
+6     steer     each queue's lanes packed in slot order into entries with
+                their lane masks
+7     write     bank and metadata writes
+7     bypass    an entry for an empty queue goes straight into the
+                read-ahead buffer
+8     read      head entry read from its bank
+9     buffer    read data enter the read-ahead buffer, or the output
+                register when the buffer is empty
+10    out       output register loaded and ``qN_valid`` raised
+===== ========= ===========================================================
+
+The first message of a beat reaches an empty queue's port at edge 8 by the
+bypass, against the limit of 12 cycles. A message that goes through a bank
+reaches the port at edge 10. The four spare cycles are held back for what
+placed timing shows. The fourth beat of a flit does not wait for the next
+flit, because its window bytes past the end of the flit (from 64 minus the
+header shift upward) are forced to zero.
+
+Units
+-----
+
+===================================== ======================================= ==========
+Module                                Work                                    Cells
+===================================== ======================================= ==========
+``flp_framer``                        input and hold registers, header key,   5,000
+                                      realigner, format codes, framing errors
+``flp_match_table``                   16 ternary entries, lowest index wins,  2,500
+                                      8-entry profile table
+``flp_descriptor_table`` (4)          wrapper of one 128x64 macro with its    1,600
+                                      test port
+``flp_crossbar_control``              descriptors to byte selects, span flag  2,000
+                                      carried to the next slot and beat
+``flp_crossbar``                      64 output bytes from W window bytes     11,000
+                                      each, bit-sliced
+``flp_queue`` (4)                     packing, two bank wrappers, metadata    40,000
+                                      array, read-ahead buffer, port
+``flp_bist``                          one March C- controller for all twelve  1,500
+                                      macros
+``flp_ring_node``                     ring node and its half of the           800
+                                      handshake
+``flp_config``                        core-side registers, table access,      1,500
+                                      error counters
+Total                                                                         65,900
+===================================== ======================================= ==========
+
+The cell counts are estimates at W = 32, summed over the instances. The
+synthesized counts are recorded in runs/. Most of the area is in the queues.
+Each queue keeps, for each of its 128 entries, two 8-bit action codes, two
+8-bit flit offsets and one lane mask bit (the first lane of an entry is always
+present). That is 4,224 flops a queue, about 16,900 in all, and each queue
+reads them through one-of-128 multiplexers. Synchronizers, clock gates, the
+ring clock mux, the reset synchronizers and the SRAMs sit behind their own
+wrapper modules.
+
+Window and cell count
+~~~~~~~~~~~~~~~~~~~~~
+
+``WINDOW`` may be set from 24 to 48. It changes only the crossbar, at about
+350 cells a byte, so the estimate runs from about 63,100 cells at W = 24 to
+71,500 at W = 48. You set ``WINDOW`` from the count of the first synthesis, to
+the legal value whose count comes nearest 50,000, and the parameter table of
+the interface and the PARAMS register follow it. If that count is still far
+from 50,000, the planned size is corrected to the synthesized count. No logic
+is added or removed to reach a number.
+
+Note that a smaller window narrows the descriptors that the block accepts,
+because the offset plus the length must not exceed W. At W = 24 a 16-byte
+message must start at window byte 8 or earlier.
+
+Queues
+------
+
+A queue entry holds half a beat, two 16-byte message lanes, which fill the
+256-bit word of a 64x256 bank. The lane mask and the lanes' action codes and
+flit offsets are therefore kept in a flop array beside the banks. Entry e is
+stored in bank e mod 2, so the two banks of a queue hold 128 entries. The
+steer stage pairs the messages that one beat sends to a queue in slot order,
+so each entry holds one or two messages and 128 entries hold at least 128
+messages. That is the number of credits that the link partner has for each
+queue, so a queue cannot overflow while the partner keeps to its credits. A
+write to a full queue is dropped and sets the queue's sticky overflow flag.
+
+Each bank does one read or one write per cycle. A beat that brings a queue one
+or two messages writes one bank, and only a beat that brings it three or four
+writes both. A read wins over a write to the same bank unless the queue's
+one-entry write register is full. The write that loses waits in the write
+register and goes to its bank in a later cycle in which the bank is free. If
+writes always won, full load that alternates, for one queue, a beat with two
+messages and a beat with none would write every second cycle on alternating
+banks and could hold the reads to half rate. With reads winning, the queue
+keeps one pop per cycle in that pattern.
+
+``qN_ready`` may reach only the output register and the read-ahead buffer in
+the cycle in which it arrives, never an SRAM pin, so a read is issued from the
+queue state of the cycle before. A message then holds a place for four edges
+from the read's issue to its pop. One pop per cycle therefore needs four
+places, which are the output register and a read-ahead buffer of three
+entries. Read data load the output register directly when the buffer is empty,
+and a read is issued while the output register, the buffer and the reads in
+flight have room for one more entry. An entry for an empty queue skips the
+bank and goes straight into the read-ahead buffer, so the first message of a
+beat reaches the port at edge 8 whatever the write traffic.
+
+Clocks, resets and modes
+------------------------
+
+============ ============================ ====================================
+Clock        Period                       Reaches
+============ ============================ ====================================
+``core_clk`` 1.0 ns, 10 ns in scan shift  every flop but the ring node's
+``ring_clk`` 10 ns, asynchronous          the ring node, replaced by
+                                          ``core_clk`` through a clock mux
+                                          while ``test_mode`` is high
+============ ============================ ====================================
+
+Table accesses cross between the ring node and the core with a pair of
+request and acknowledge toggles, each through a two-flop synchronizer. The
+ring node holds the request word for at least one ring cycle (10 core cycles)
+after each toggle and for as long as the request is pending. The core
+captures the word within four core cycles of the toggle change, well inside
+that hold. The answer word is stable before the acknowledge toggle changes.
+Every synchronizer is listed for the crossing check, including the one that
+carries the core's reset state to the ring node.
+
+Each reset pin feeds a reset synchronizer of four flops. The first two are
+asserted asynchronously and released on the clock, and their output masks
+only the domain's output valids (``qN_valid`` or ``ring_out_valid``). The
+logic's reset comes from two further flops, so that both its assertion and
+its release are synchronous. This keeps a reset that is asserted just before
+a clock edge from reaching the descriptor macros' enable and write pins or a
+clock gate's enable within that cycle, where it could corrupt the descriptor
+tables, which a core reset keeps. However short the reset pulse, the logic's
+reset lasts at least two clock edges. Every clock gate in front of a flop with
+a reset value opens while its reset is asserted, so that gated flops are reset
+too. The RTL uses synchronous resets everywhere else, because the ASAP7 scan
+flops have no asynchronous reset.
+
+A core reset alone empties the pipeline and the queues and keeps the
+descriptor tables. During every cycle of its reset the core answers error for
+each request that it has not yet answered, so an access that arrives during
+the reset, or that the reset interrupts, is never reported done. The
+messages that were queued or in flight are lost with their credits, so the
+link must restore every queue's 128 credits after a core reset. A ring reset
+alone returns the request toggle to its reset value and marks the request word
+as a no-op. The core acknowledges the toggle change that the reset itself may
+cause and performs no access. An access that the core has already taken
+completes there, and its answer is discarded. Parsing goes on through a ring
+reset. The resulting behaviour at the ports and the timing modes (``func``,
+``shift`` and ``bist``) are given in the interface.
+
+Register ring node
+------------------
+
+The ring node passes every word that it does not take through one register.
+When its own answer is ready in a cycle in which a word passes, the answer
+leaves first and the passing word waits in a one-word insertion buffer. The
+node runs one access at a time and answers busy at once to a request that it
+takes while an access is running. One word of buffer is enough. The buffer
+fills only when the answer of a finished access leaves, so no access is
+running while it is full. The next request that the node takes then starts an
+access, which has no answer yet, and the free output cycle empties the buffer.
+
+Memory test
+-----------
+
+The ``flp_bist`` controller runs a March C- on all twelve macros at once,
+through a multiplexer in each wrapper that ``bist_mode`` selects. March C-
+makes 10 accesses an address, so the sweep over 128 addresses takes 1,280
+access cycles. The queue bank wrappers neither enable their macro nor compare
+while address bit 6 is set, because a 64-word bank would otherwise alias
+address 64 onto address 0. Each wrapper compares its own read data and keeps a
+sticky fail bit. The controller drives ``bist_done`` and ``bist_fail``, and
+the twelve fail bits can be read over the ring (BIST_FAIL). For simulation the
+macro models accept injected faults, which the testbench uses to show that a
+faulty bank and a faulty descriptor macro are caught.
+
+Scan and clock gating
+---------------------
+
+Every flop is on one of 16 scan chains, balanced to within one flop, except
+the first stages of the synchronizers, which are listed. With about 22,000
+flops, a chain is about 1,400 flops long and takes 14 us to load at the
+100 MHz shift clock.
+
+Clock gates (ICG cells, with their test enable on ``scan_en``) sit on every
+pipeline stage, every metadata entry, every table entry and the read-ahead
+buffers. The target of 92% gated flops allows about 1,760 ungated flops out of
+22,000. Only small control state is left ungated (stage valids, pointers,
+counters and state machines), and the metadata arrays alone put about 16,900
+flops behind gates. The gates sit at the first level of the clock tree, so an
+idle block stops its clock near the root. The idle and quarter-load power
+budgets rely on this.
+
+Floorplan
+---------
+
+The core area is the synthesized cell area plus 13,893 um2 of macros, divided
+by the starting utilization of 0.48, with a width of 1.3 times the height. The
+macro area is eight 64x256 banks of 33.25 by 46.80 um (12,449 um2) and four
+128x64 macros of 16.72 by 21.60 um (1,445 um2). The estimate of 66,000 cells,
+a third of them scan flops at 0.36 um2, gives about 15,000 um2 of cells. The
+core is then about 60,200 um2, or 280 by 215 um. You recompute the outline
+from the synthesized area.
+
+The macros stand upright with their pins facing west. All their signal pins
+lie on one long edge on M4 at a 48 nm pitch, and M4 runs horizontally, so a
+macro turned on its side could not be reached. Four queue banks stand in a row along the north edge and four along
+the south edge, over the east four fifths of the block (224 um). Each bank
+takes 33.25 um plus a pin channel of 20 um on its west side, so a row of four
+needs 213 um. Each queue's two banks are neighbours, with q0 at the northeast,
+q1 north of the centre, q2 south of the centre and q3 at the southeast. The two
+rows leave a strip of 121 um between them (215 less twice 46.8). The logic
+fills the strip and the west end, with the framer along the west edge, the
+column of four descriptor macros (86.4 um tall) just east of it with their
+pins facing the framer, then crossbar control, the crossbar in the middle, and
+the queue logic under its banks with the output registers along the east edge.
+No bus has to cross a macro.
+
+============ =================================================== ==========
+Edge         Ports                                               Signals
+============ =================================================== ==========
+southwest    ``core_clk`` next to the PHY, ``core_rst_n``        2
+west         ``beat_valid``, ``beat_first``, ``beat_data`` in    514
+             byte order
+east         queue ports, q0 at the north end and q3 at the      584
+             south end
+north        ring ports, west of the macro row                   132
+south        test, scan and memory test ports, west of the       38
+             macro row
+============ =================================================== ==========
+
+The west edge carries 514 pins in 215 um, about 0.42 um apart. The north and
+south edges have the 56 um west of the macro rows for their pins, which puts
+the 132 ring pins about 0.42 um apart. Even if the 584 queue pins are kept to
+the 121 um of the strip, they need a pitch of only 0.21 um, more than four M4
+tracks.
+
+Power grid
+----------
+
+Signals route on M1 to M7. M8 and M9 carry only power, as a mesh over the
+whole block that steps down through M7 to straps on M5 and M6 and to the M1
+and M2 rails, and reaches each macro's M4 supply pins. The supply enters from
+bumps at a 50 um pitch, about 24 sites over the block, which the sign-off
+configuration gives as power sources.
+
+The requirement is a static drop of at most 3% on each rail at 1.25 times
+full-load power. Static drop is linear in current, so this equals 2.4% at
+full-load power, which is the limit that sign-off applies to the workload's
+power. The sign-off configuration counts 1.5 mW for each bank and 0.8 mW for
+each descriptor macro, as if every macro were accessed every cycle, 15.2 mW in
+all. These are estimates, because the macro models carry no power. The worst
+drop is expected over the crossbar, which has the highest toggle density.
+
+Clock tree
+----------
+
+``core_clk`` enters at the southwest corner. A trunk of large buffers on M6
+and M7, with double width and spacing, runs to the middle of the strip, and
+the tree below its taps is built with the clock wire model on M5. The clock
+gates sit at the first level under the taps. A gated branch is about 80 ps
+deeper than a plain leaf buffer at the slow corner, so the ungated groups get
+the same depth through an always-enabled gate or a matching delay cell. The
+SRAM clock pins hang on the register tree. Insertion delay must stay within
+350 ps and skew within 80 ps at the slow corner, measured by the project's own
+script over every register and macro clock pin. ``ring_clk`` gets a small tree
+at the northwest.
+
+Timing budget
+-------------
+
+The period is 1,000 ps, less 30 ps of setup uncertainty, which leaves 970 ps.
+The 5% derate then allows about 924 ps of path delay. The SRAM views are
+typical only, so their 218 ps access is derated by a further 10% and counted
+as 240 ps, and every figure that rests on them is an estimate. Cells are LVT
+and RVT, with SLVT only where a path needs it, up to 28% of the cells.
+
+The paths to watch are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 28
+
+   * - Path
+     - Edge
+     - Budget before derate
+   * - descriptor macro through the select decode into the select register
+     - 3 to 4
+     - 970 ps, with 240 ps in the macro
+   * - select register through a fan-out of eight and the W-input byte mux into the lane register
+     - 4 to 5
+     - 970 ps
+   * - packed entry to the bank data pins across the pin channel
+     - 6 to 7
+     - 920 ps, after 50 ps of macro setup
+   * - ``beat_valid`` into the first stage's clock gate
+     - to 0
+     - 570 ps
+   * - ``qN_ready`` into the output register and the read-ahead buffer
+     - to 10
+     - 470 ps
+   * - output register to the queue port pins
+     - from 10
+     - 470 ps
+
+A clock gate sees its clock earlier than the flops that it drives, by the
+depth of the branch below it, so its enable has that much less time than a
+path between flops. ``qN_ready`` must never reach an SRAM pin in the same
+cycle.
+
+Every macro input needs 50 ps of hold at every corner, on top of the 8 ps hold
+uncertainty. There are about 2,400 such inputs (264 on each bank and 73 on
+each descriptor macro), so hold repair will add some thousands of buffers
+after the tree is built, in the pin channels.
+
+Memory enables
+--------------
+
+The requirements allow an SRAM to be enabled only in a cycle with a valid
+beat, a pop or a memory test access. This design adds a fourth cause, a ring
+access to a descriptor table, because the descriptor tables can only be loaded
+by writing them. The read-ahead read of an entry that is present counts as
+part of the pop that will take it. The testbench asserts the rule with all
+four causes on every macro in every cycle of every run, and the README lists
+this reading beside the target.
+
+Slots with several messages
+---------------------------
+
+The requirements ask that each descriptor give every message in its slot its
+target queue, offset and length. In this design a descriptor describes one
+message. A slot whose format packs several protocol messages is delivered as
+one lane message whose action code names the group, and the consumer splits
+it. Delivering each of them to its own queue would give a beat more than four
+messages, which needs more crossbar lanes and queue writes than the block has.
+This is a known deviation from the requirements and stays open.
+
+Targets
+-------
+
+The limits stand in ``signoff/ribble_flp.limits.toml``. Timing targets hold at
+the slow corner (SS, 0.63 V, 100 C), and hold also at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Checked by
+   * - core clock 1.0 GHz, setup uncertainty 30 ps, hold uncertainty 8 ps
+     - sign-off timing (slack and sdc checks) in every mode at both corners
+   * - beat port 400 ps, queue ports 500 ps, ring ports 4.5 ns
+     - sign-off timing (sdc and slack checks)
+   * - one beat per cycle without bubbles
+     - testbench figure ``beats_per_cycle`` from the workload run, sign-off goals
+   * - at most 12 cycles from a beat at the pins to its first message, queue empty
+     - testbench figure ``latency_cycles`` from the workload run, sign-off goals
+   * - clock insertion delay at most 350 ps, skew at most 80 ps
+     - the project's clock script on the routed database
+   * - SLVT at most 28% of cells
+     - the project's script on the final netlist
+   * - idle standard-cell power at most 15% of full load
+     - the project's power script, from the idle and workload runs
+   * - quarter load at most 40% of full load
+     - the project's power script, from the quarter and workload runs
+   * - at least 92% of flops behind clock gates
+     - the project's script on the final netlist
+   * - no SRAM enabled without a valid beat, a pop or a memory test access
+     - testbench assertion in every run, with the fourth cause above
+   * - static IR drop at most 3% per rail at 1.25 times full-load power
+     - sign-off IR check at 2.4% of the workload's power
+   * - full scan, 16 balanced chains
+     - the project's scan shift simulation and floorplan check
+   * - about 50,000 cells
+     - the first synthesis record in runs/, and the sign-off size check
+   * - memory test passes in simulation on the final netlist
+     - the bist run on the final netlist
+
+Port constraints
+----------------
+
+Delays are given at the pins, relative to the clock of each port group.
+
+================== ========= ======================== =======================
+Ports              Budget    Left inside the block    Driver and load
+================== ========= ======================== =======================
+``beat_*``         400 ps in 570 ps                   see the constraints
+``qN_*``           500 ps in 470 ps                   see the constraints
+                   and out
+``ring_in_*``      4.5 ns in 5.47 ns of the 10 ns     see the constraints
+``ring_out_*``     4.5 ns    5.47 ns of the 10 ns     see the constraints
+                   out
+================== ========= ======================== =======================
+
+Flow and sign-off
+-----------------
+
+The flow runs from the Makefile through synthesis with scan insertion,
+floorplan, power grid, placement, clock tree, routing and the hand-off views.
+tools/README.rst tells which tool runs each step. The sign-off configuration
+is ``signoff/ribble_flp.toml``, which includes the locked limits.
+``make signoff`` rebuilds the block from a clean checkout and runs the
+sign-off command and the project's own scripts. In CI every landing runs the
+sign-off command's lock, design and bench checks and the flow through global
+placement, and the equivalence checker then proves the last netlist of that
+flow equal to the RTL. runs/ keeps the table of runs and a record of each run
+that decided something.
+
+The self-checking testbench ``ribble_flp_tb`` compares the block with the
+reference model. You select a run with ``+test=NAME``.
+
+============== ==============================================================
+Run            Traffic and checks
+============== ==============================================================
+workload       full load, gives ``beats_per_cycle``, ``latency_cycles`` and
+               the activity for power
+quarter        one beat in four valid, activity for quarter-load power
+idle           link trained, no valid beats, activity for idle power
+random         random traffic on random tables, with queue backpressure
+core_reset     core reset alone in mid-traffic, with an access in the first
+               cycle after it
+ring_reset     ring reset alone in mid-traffic, with an access in the first
+               cycle after it
+tables         table loads and read-back through the ring, descriptor
+               accesses at full load and at idle
+errors         framing, match and descriptor errors
+overflow       stalled consumers, dropped entries and overflow flags
+bist           memory test on good memories
+bist_fault     memory test with a fault in one bank and one descriptor macro
+alternate      full load alternating two messages and none for a queue
+============== ==============================================================
