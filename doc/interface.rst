@@ -341,9 +341,8 @@ Ring reset
 From the assertion of ``ring_rst_n``, ``ring_out_valid`` is low and ring
 words arriving at the node are ignored. The node forgets its insertion
 buffer and whether it waits for an answer. An access that the node had
-already handed to the core is completed by the core, and its answer is
-discarded. An access that the node had handed over but the core had not yet
-seen is withdrawn and never runs. After the release, a request for the node
+handed to the core before the reset runs once in the core, and its answer is
+discarded. After the release, a request for the node
 that arrives while a discarded access is still running in the core is
 answered busy. Parsing goes on through a ring reset.
 
