@@ -1,0 +1,139 @@
+# Ribble-FLP build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+DESIGN := ribble_flp
+THREADS := 8
+
+include tools/tools.mk
+OPENROAD ?= openroad
+
+# Kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_LIST ?= LVT RVT SLVT
+vt_tag = $(patsubst %VT,%,$(1))
+
+LIB_FILES := $(foreach vt,$(VT_LIST), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIB_FILES := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeram7_64x256.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF_FILES := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+MACRO_LEF_FILES := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+TAP_CELL := TAPCELL_ASAP7_75t_R
+
+# Flops must have a scan twin, so synthesis maps to DFFHQN and never DFFHQx4
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG*
+
+# Design
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+WINDOW ?=
+FLOW_SDC ?= constraints/$(DESIGN).flow.sdc
+SDC_HELPER_DIR := /opt/signoff
+SLVT_LIMIT := 28
+
+# Build folders
+BUILD_DIR ?= build/$(DESIGN)
+RESULTS_DIR := $(BUILD_DIR)
+REPORTS_DIR := $(BUILD_DIR)/reports
+LOG_DIR := $(BUILD_DIR)/logs
+STAMP_DIR := $(BUILD_DIR)/stamps
+
+export DESIGN THREADS PLATFORM_DIR LIB_FILES MACRO_LIB_FILES TECH_LEF SC_LEF_FILES \
+  MACRO_LEF_FILES TAP_CELL RTL_FILES WINDOW FLOW_SDC SDC_HELPER_DIR RESULTS_DIR REPORTS_DIR PNR_HOOKS
+export QT_QPA_PLATFORM := offscreen
+
+# Stage inputs
+SDC_FILES := $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc))
+SETUP_FILES := flow/setup.tcl flow/settings/floorplan.tcl $(SDC_FILES) $(PNR_TOOL_FILES)
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES) scripts/count_cells.tcl
+FLOORPLAN_INPUTS := $(SETUP_FILES) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+  flow/scan.tcl flow/settings/scan.tcl
+PDN_INPUTS := $(SETUP_FILES) flow/pdn.tcl flow/settings/pdn.tcl
+PLACE_INPUTS := $(SETUP_FILES) flow/place.tcl flow/scan.tcl flow/settings/scan.tcl \
+  flow/settings/place.tcl flow/picture.tcl
+
+# Name each stage by the content of its inputs and settings, chained to the
+# stage before, so that a stage reruns when a content changes, not a date
+content_hash = $(firstword $(shell cat $(1) | { sha256sum; echo '$(2)'; } | sha256sum))
+SYNTH_HASH := $(call content_hash,$(SYNTH_INPUTS),$(RTL_FILES) $(WINDOW) $(VT_LIST) $(SYNTH_DONT_USE) $(THREADS) $(LIB_FILES) $(MACRO_LIB_FILES))
+FLOORPLAN_HASH := $(call content_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH) $(PNR_DONT_USE) $(SC_LEF_FILES) $(MACRO_LEF_FILES))
+PDN_HASH := $(call content_hash,$(PDN_INPUTS),$(FLOORPLAN_HASH))
+PLACE_HASH := $(call content_hash,$(PLACE_INPUTS),$(PDN_HASH))
+
+SYNTH_STAMP := $(STAMP_DIR)/synth.$(SYNTH_HASH)
+FLOORPLAN_STAMP := $(STAMP_DIR)/floorplan.$(FLOORPLAN_HASH)
+PDN_STAMP := $(STAMP_DIR)/pdn.$(PDN_HASH)
+PLACE_STAMP := $(STAMP_DIR)/place.$(PLACE_HASH)
+
+# Forget a stage whose result is gone
+forget_missing = $(if $(wildcard $(2)),,$(shell rm -f $(STAMP_DIR)/$(1).*))
+$(call forget_missing,synth,$(RESULTS_DIR)/synth.v)
+$(call forget_missing,floorplan,$(RESULTS_DIR)/2_floorplan.odb)
+$(call forget_missing,pdn,$(RESULTS_DIR)/3_pdn.odb)
+$(call forget_missing,place,$(RESULTS_DIR)/4_place.odb)
+
+.PHONY: synth floorplan pdn place check_floorplan test_checks test_count_cells test_check_floorplan clean_build
+
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+pdn: $(PDN_STAMP)
+place: $(PLACE_STAMP)
+
+# Make the build folder, also where build is a link to a missing folder
+$(STAMP_DIR):
+	mkdir -p $$(readlink -m $(BUILD_DIR))/stamps $$(readlink -m $(BUILD_DIR))/reports $$(readlink -m $(BUILD_DIR))/logs
+
+# Synthesis
+$(SYNTH_STAMP): | $(STAMP_DIR)
+	rm -f $(STAMP_DIR)/synth.*
+	test -f $(FLOW_SDC) || { echo "synth: no constraints file $(FLOW_SDC)"; exit 1; }
+	@echo "synth: $(words $(RTL_FILES)) sources, WINDOW=$(if $(WINDOW),$(WINDOW),as in the RTL), Vt $(VT_LIST)"
+	DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(SYNTH_RUN) 2>&1 | tee $(LOG_DIR)/synth.log
+	tclsh scripts/count_cells.tcl $(RESULTS_DIR)/synth.v $(SLVT_LIMIT) | tee $(REPORTS_DIR)/synth_count.rpt
+	touch $@
+
+# Floorplan, macros, pins, taps and scan flops
+$(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	rm -f $(STAMP_DIR)/floorplan.* $(STAMP_DIR)/pdn.* $(STAMP_DIR)/place.*
+	DONT_USE_CELLS='$(PNR_DONT_USE)' $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/floorplan.log
+	touch $@
+
+# Power grid
+$(PDN_STAMP): | $(FLOORPLAN_STAMP)
+	rm -f $(STAMP_DIR)/pdn.* $(STAMP_DIR)/place.*
+	DONT_USE_CELLS='$(PNR_DONT_USE)' $(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/pdn.log
+	touch $@
+
+# Placement, scan chains and the timing report
+$(PLACE_STAMP): | $(PDN_STAMP)
+	rm -f $(STAMP_DIR)/place.*
+	DONT_USE_CELLS='$(PNR_DONT_USE)' $(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOG_DIR)/place.log
+	$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
+	touch $@
+
+# Floorplan and scan targets of the placed design
+check_floorplan: $(PLACE_STAMP)
+	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+
+# See the checks fail on inputs that break their rules
+test_checks: test_count_cells test_check_floorplan
+
+test_count_cells:
+	! tclsh scripts/count_cells.tcl tests/cases/count_cells_bad.v $(SLVT_LIMIT)
+
+test_check_floorplan: $(PLACE_STAMP)
+	! CHECK_SETTINGS=tests/cases/check_floorplan_bad_settings.tcl \
+	  $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/test_check_floorplan.log
+	grep -q "check: FAIL" $(LOG_DIR)/test_check_floorplan.log
+
+clean_build:
+	rm -rf $$(readlink -m $(BUILD_DIR))
