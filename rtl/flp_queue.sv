@@ -63,6 +63,7 @@ module flp_queue #(
 
   // Next address to read in each bank, kept beside read_ptr
   logic [5:0] read_address [2];
+  logic [5:0] offset_address [2];
 
   // Read side state
   logic       out_valid;
@@ -391,6 +392,8 @@ module flp_queue #(
   // ---------------------------------------------------------------------
 
   // Read the metadata beside the bank access, off the SRAM output path
+  // The offsets are read with a copy of the address, to halve the load on
+  // each address bit of the 64-way select.
   for (genvar b = 0; b < 2; b++) begin : g_pending
     logic      pending_clk;
     metadata_t held;
@@ -404,7 +407,9 @@ module flp_queue #(
     );
 
     always_ff @(posedge pending_clk) begin
-      held <= metadata[b][read_address[b]];
+      held.pair   <= metadata[b][read_address[b]].pair;
+      held.action <= metadata[b][read_address[b]].action;
+      held.offset <= metadata[b][offset_address[b]].offset;
     end
 
     assign pending_metadata[b] = held;
@@ -412,15 +417,17 @@ module flp_queue #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_ptr      <= '0;
-      read_address  <= '{default: '0};
-      pending_valid <= '0;
-      pending_first <= 1'b0;
+      read_ptr       <= '0;
+      read_address   <= '{default: '0};
+      offset_address <= '{default: '0};
+      pending_valid  <= '0;
+      pending_first  <= 1'b0;
     end else begin
       read_ptr <= read_ptr + {6'd0, read_both, read_one || bypass};
       for (int b = 0; b < 2; b++) begin
         if (bank_read[b] || (bypass && older_slot == b[0])) begin
-          read_address[b] <= read_address[b] + 6'd1;
+          read_address[b]   <= read_address[b] + 6'd1;
+          offset_address[b] <= offset_address[b] + 6'd1;
         end
       end
       pending_valid <= bank_read;
@@ -455,40 +462,20 @@ module flp_queue #(
   assign older_entry   = pending_first ? bank_entry[1] : bank_entry[0];
   assign bypass_entry  = steer_entry[older_slot];
 
-  // Pop the output
-  logic pop;
-  logic pop_last;
-  logic entry_done;
-  logic out_free;
-
-  assign pop        = out_valid && q_ready;
-  assign pop_last   = !out_second_left;
-  assign entry_done = pop && pop_last;
-  assign out_free   = !out_valid || entry_done;
-
-  // Refill the output, from the read data only past an empty buffer
-  logic from_buffer;
-  logic from_read;
-  logic out_load;
-  logic older_to_buffer;
-
-  assign from_buffer     = out_free && buffer_count != 2'd0;
-  assign from_read       = out_free && buffer_count == 2'd0 && older_valid;
-  assign out_load        = from_buffer || from_read;
-  assign older_to_buffer = older_valid && !from_read;
-
-  // Append at the tail in entry order
+  // Append every arrival at the tail
+  // The older read is stored even when it also goes straight to the output,
+  // so that no buffer write depends on q_ready. The head then steps past it.
   logic [1:0] buffer_tail;
   logic [1:0] younger_position;
   logic [1:0] bypass_position;
-  logic [2:0] buffer_next_count;
-  entry_t     buffer_head_entry;
+  logic [2:0] append_count;
 
-  assign buffer_tail       = wrap3({1'b0, buffer_head} + {1'b0, buffer_count});
-  assign younger_position  = wrap3({1'b0, buffer_tail} + {2'b0, older_to_buffer});
-  assign bypass_position   = wrap3({1'b0, younger_position} + {2'b0, younger_valid});
-  assign buffer_next_count = {1'b0, buffer_count} - {2'b0, from_buffer} + {2'b0, older_to_buffer}
-                             + {2'b0, younger_valid} + {2'b0, bypass};
+  assign buffer_tail      = wrap3({1'b0, buffer_head} + {1'b0, buffer_count});
+  assign younger_position = wrap3({1'b0, buffer_tail} + 3'd1);
+  assign bypass_position  = wrap3({1'b0, buffer_tail} + {2'b0, older_valid}
+                                  + {2'b0, younger_valid});
+  assign append_count     = {1'b0, buffer_count} + {2'b0, older_valid} + {2'b0, younger_valid}
+                            + {2'b0, bypass};
 
   for (genvar i = 0; i < 3; i++) begin : g_buffer
     logic   take_older;
@@ -499,7 +486,7 @@ module flp_queue #(
     logic   buffer_clk;
     entry_t held;
 
-    assign take_older   = older_to_buffer && buffer_tail == 2'(i);
+    assign take_older   = older_valid && buffer_tail == 2'(i);
     assign take_younger = younger_valid && younger_position == 2'(i);
     assign take_bypass  = bypass && bypass_position == 2'(i);
     assign take_bank_0  = (take_older && !pending_first) || (take_younger && pending_first);
@@ -526,6 +513,14 @@ module flp_queue #(
     assign buffer_entry[i] = held;
   end
 
+  // Take the next entry from the head, or from the read data past an empty buffer
+  logic     entry_waiting;
+  entry_t   buffer_head_entry;
+  entry_t   next_entry;
+  message_t next_first;
+  message_t next_second;
+  logic     next_pair;
+
   always_comb begin
     case (buffer_head)
       2'd1:    buffer_head_entry = buffer_entry[1];
@@ -534,39 +529,59 @@ module flp_queue #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      buffer_head  <= '0;
-      buffer_count <= '0;
-    end else begin
-      if (from_buffer) begin
-        buffer_head <= wrap3({1'b0, buffer_head} + 3'd1);
-      end
-      buffer_count <= buffer_next_count[1:0];
-    end
-  end
+  assign entry_waiting = buffer_count != 2'd0 || older_valid;
+  assign next_entry    = buffer_count != 2'd0 ? buffer_head_entry : older_entry;
+  assign next_first    = {next_entry.metadata.action[7:0], next_entry.metadata.offset[7:0],
+                          next_entry.data[127:0]};
+  assign next_second   = {next_entry.metadata.action[15:8], next_entry.metadata.offset[15:8],
+                          next_entry.data[255:128]};
+  assign next_pair     = entry_waiting && next_entry.metadata.pair;
 
-  // Split the next entry into its two messages
-  entry_t   next_entry;
-  message_t next_first;
-  message_t next_second;
+  // Prepare the next state for q_ready high and low
+  // Both sets come from registers alone and agree while out_valid is low,
+  // so q_ready itself is the final select, without an AND in front. Note
+  // that out_second_left is low whenever out_valid is low.
+  logic       load_if_ready;
+  logic       load_if_not_ready;
+  logic [1:0] head_after_load;
+  logic [1:0] count_after_load;
+  logic [1:0] head_if_ready;
+  logic [1:0] head_if_not_ready;
+  logic [1:0] count_if_ready;
+  logic [1:0] count_if_not_ready;
+  message_t   message_if_ready;
+  message_t   message_if_not_ready;
+  logic       valid_if_ready;
+  logic       valid_if_not_ready;
+  logic       second_left_if_ready;
+  logic       second_left_if_not_ready;
+  logic [7:0] free_ptr_if_ready;
 
-  assign next_entry  = from_buffer ? buffer_head_entry : older_entry;
-  assign next_first  = {next_entry.metadata.action[7:0], next_entry.metadata.offset[7:0],
-                        next_entry.data[127:0]};
-  assign next_second = {next_entry.metadata.action[15:8], next_entry.metadata.offset[15:8],
-                        next_entry.data[255:128]};
+  assign load_if_ready            = !out_second_left && entry_waiting;
+  assign load_if_not_ready        = !out_valid && entry_waiting;
+  assign head_after_load          = wrap3({1'b0, buffer_head} + 3'd1);
+  assign count_after_load         = 2'(append_count - 3'd1);
+  assign head_if_ready            = load_if_ready ? head_after_load : buffer_head;
+  assign head_if_not_ready        = load_if_not_ready ? head_after_load : buffer_head;
+  assign count_if_ready           = load_if_ready ? count_after_load : append_count[1:0];
+  assign count_if_not_ready       = load_if_not_ready ? count_after_load : append_count[1:0];
+  assign message_if_ready         = out_second_left ? out_second : next_first;
+  assign message_if_not_ready     = out_valid ? out_message : next_first;
+  assign valid_if_ready           = out_second_left || entry_waiting;
+  assign valid_if_not_ready       = out_valid || entry_waiting;
+  assign second_left_if_ready     = !out_second_left && next_pair;
+  assign second_left_if_not_ready = out_valid ? out_second_left : next_pair;
+  assign free_ptr_if_ready        = free_ptr + {7'd0, out_valid && !out_second_left};
 
-  // Output register, moving the second message up after the first pop
-  logic message_load;
+  // Open the output gates for anything that q_ready could load
+  // The message gate stays open while a message is held, and the select
+  // keeps it when q_ready is low.
   logic message_clk;
   logic second_clk;
 
-  assign message_load = out_load || (pop && !pop_last);
-
   flp_clock_gate u_message_gate (
     .clk         (clk),
-    .enable      (message_load),
+    .enable      (entry_waiting || out_second_left),
     .reset       (reset),
     .test_enable (scan_en),
     .gated_clk   (message_clk)
@@ -574,33 +589,34 @@ module flp_queue #(
 
   flp_clock_gate u_second_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (entry_waiting && !out_second_left),
     .reset       (reset),
     .test_enable (scan_en),
     .gated_clk   (second_clk)
   );
 
   always_ff @(posedge message_clk) begin
-    out_message <= out_load ? next_first : out_second;
+    out_message <= q_ready ? message_if_ready : message_if_not_ready;
   end
 
   always_ff @(posedge second_clk) begin
     out_second <= next_second;
   end
 
+  // Select the outcome by q_ready
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid       <= 1'b0;
       out_second_left <= 1'b0;
       free_ptr        <= '0;
+      buffer_head     <= '0;
+      buffer_count    <= '0;
     end else begin
-      out_valid <= out_load || (out_valid && !entry_done);
-      if (out_load) begin
-        out_second_left <= next_entry.metadata.pair;
-      end else if (pop) begin
-        out_second_left <= 1'b0;
-      end
-      free_ptr <= free_ptr + {7'd0, entry_done};
+      out_valid       <= q_ready ? valid_if_ready : valid_if_not_ready;
+      out_second_left <= q_ready ? second_left_if_ready : second_left_if_not_ready;
+      free_ptr        <= q_ready ? free_ptr_if_ready : free_ptr;
+      buffer_head     <= q_ready ? head_if_ready : head_if_not_ready;
+      buffer_count    <= q_ready ? count_if_ready : count_if_not_ready;
     end
   end
 
@@ -653,14 +669,17 @@ module flp_queue #(
     if (!reset) begin
       assert (occupancy <= 8'd128)
         else $error("occupancy above 128");
-      assert (side_count <= 3'd4 && buffer_head != 2'd3 && buffer_next_count <= 3'd3)
+      assert (side_count <= 3'd4 && buffer_head != 2'd3 && append_count <= 3'd3)
         else $error("read side over capacity");
+      assert (out_valid || !out_second_left)
+        else $error("second message left in an empty output");
       assert ({1'b0, hold_stays} + {1'b0, slot_left[0]} + {1'b0, slot_left[1]} <= 2'd1)
         else $error("more than one write left over");
       assert (!(bypass && hold_valid))
         else $error("bypass past a held write");
       assert (read_address[read_bank] == read_ptr[6:1]
-              && read_address[!read_bank] == next_index[6:1])
+              && read_address[!read_bank] == next_index[6:1]
+              && offset_address[0] == read_address[0] && offset_address[1] == read_address[1])
         else $error("read addresses out of step with read_ptr");
     end
   end
