@@ -41,7 +41,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=random +seed=1",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=tables",
+      "+test=errors",
+      "+test=overflow",
+      "+test=bist",
+      "+test=bist_fault +stuck_desc=1 +stuck_bank=5",
+      "+test=alternate"
     ]
   },
   "spec": "doc/interface.rst",

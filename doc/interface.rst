@@ -79,7 +79,9 @@ each adds one to the framing error counter:
   counted once for each such beat).
 
 A flit with a framing error is dropped whole: none of its messages reaches a
-queue, and its descriptors count no descriptor error.
+queue, and its descriptors count no descriptor error. Its first beat is still
+matched, so a flit that matches no entry counts a match error even when a
+framing error drops it later.
 
 Header match and profiles
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -360,17 +362,20 @@ bist    ``bist_mode`` high, the other two low         core 1.0 ns, ring 10 ns
 Memory test
 -----------
 
-Memory test runs only on an idle block: no beats, no pending ring access and
-every queue empty. While ``bist_mode`` is high the block takes no beats and
-answers descriptor accesses error. A test starts when ``bist_start`` is high
-at a rising edge of ``core_clk`` with ``bist_mode`` high and no test running.
-It runs a March C- over 128 addresses on all twelve memories at once, with
-all-zero and all-one words. Queue banks take part only at addresses 0 to 63.
-``bist_done`` rises when the test has finished, at most 1,400 cycles after the
-start, and stays high, with ``bist_fail`` and BIST_FAIL, until the next start
-or a core reset. ``bist_fail`` is high when any memory read back a wrong word.
-The test leaves the memories' contents undefined: reload the descriptor
-tables after it.
+Memory test runs only on an idle block: no beats, no pending ring access at
+the start and every queue empty. While ``bist_mode`` is high the block takes
+no beats and answers error to the accesses that use a descriptor table (a
+read of word 0 or a write of word 1). Writes and reads of the staging words
+complete as usual. A test starts when ``bist_start`` is high at a rising edge
+of ``core_clk`` with ``bist_mode`` high and no test running. It runs a March
+C- over 128 addresses on all twelve memories at once, with all-zero and
+all-one words. Queue banks take part only at addresses 0 to 63. ``bist_done``
+rises when the test has finished, at most 1,400 cycles after the start, and
+stays high, with ``bist_fail`` and BIST_FAIL, until the next start or a core
+reset. A start clears all three, and they read zero until the test has
+finished. Registers can be read while the test runs. ``bist_fail`` is high
+when any memory read back a wrong word. The test leaves the memories'
+contents undefined: reload the descriptor tables after it.
 
 Memory enables
 --------------

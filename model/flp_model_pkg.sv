@@ -150,6 +150,10 @@ package flp_model_pkg;
     int open_beats;
     logic [7:0] flit_bytes[FLIT_BYTES];
     int beat_edges[4];
+    bit first_matched;
+    int first_entry;
+    int first_profile;
+    int first_shift;
     int flit_count;
     int framed_flits;
 
@@ -186,6 +190,10 @@ package flp_model_pkg;
       staging[0] = '0;
       staging[1] = '0;
       flit_count = 0;
+      first_matched = 0;
+      first_entry = 0;
+      first_profile = 0;
+      first_shift = 0;
       framed_flits = 0;
       table_fault = 0;
       core_reset();
@@ -252,8 +260,17 @@ package flp_model_pkg;
 
     // Parse one whole flit against the current tables
     function flp_flit_result evaluate(logic [7:0] flit[FLIT_BYTES]);
+      bit matched;
+      int entry;
+      match_flit({flit[3], flit[2], flit[1], flit[0]}, matched, entry);
+      return parse(flit, matched, entry, matched ? int'(match_profile[entry]) : 0,
+                   matched ? int'(profile_shift[match_profile[entry]]) : 0);
+    endfunction
+
+    // Parse one whole flit with the match made at its first beat
+    function flp_flit_result parse(logic [7:0] flit[FLIT_BYTES], bit matched, int entry,
+                                   int profile, int shift);
       flp_flit_result result;
-      logic [31:0] key;
       bit spanned;
       parse_bytes = flit;
       result = new();
@@ -262,19 +279,19 @@ package flp_model_pkg;
       for (int q = 0; q < QUEUE_COUNT; q++) begin
         result.queue_messages[q] = 0;
       end
-      key = {flit[3], flit[2], flit[1], flit[0]};
-      match_flit(key, result.matched, result.entry);
+      result.matched = matched;
+      result.entry = entry;
       if (!result.matched) begin
         return result;
       end
       if (!match_known[result.entry]) begin
         result.unknown_table = 1;
       end
-      result.profile = int'(match_profile[result.entry]);
+      result.profile = profile;
       if (!profile_known[result.profile]) begin
         result.unknown_table = 1;
       end
-      result.shift = int'(profile_shift[result.profile]);
+      result.shift = shift;
 
       spanned = 0;
       for (int m = 0; m < 16; m++) begin
@@ -382,6 +399,15 @@ package flp_model_pkg;
         if (open_beats > 0) begin
           frame_errors = saturate(frame_errors);
         end
+
+        // Match at the first beat, even for a flit that framing drops later
+        match_flit(data[31:0], first_matched, first_entry);
+        if (first_matched) begin
+          first_profile = int'(match_profile[first_entry]);
+          first_shift = int'(profile_shift[first_profile]);
+        end else begin
+          match_errors = saturate(match_errors);
+        end
         store_beat(0, data);
         beat_edges[0] = edge_number;
         open_beats = 1;
@@ -396,7 +422,7 @@ package flp_model_pkg;
       open_beats++;
       if (open_beats == 4) begin
         open_beats = 0;
-        commit(evaluate(flit_bytes));
+        commit(parse(flit_bytes, first_matched, first_entry, first_profile, first_shift));
       end
     endfunction
 
@@ -404,7 +430,6 @@ package flp_model_pkg;
     function void commit(flp_flit_result result);
       flit_count++;
       if (!result.matched) begin
-        match_errors = saturate(match_errors);
         return;
       end
       framed_flits++;
@@ -549,7 +574,7 @@ package flp_model_pkg;
         status = STATUS_ERROR;
         return;
       end
-      if (target.kind == REGISTER_DESC && bist_mode) begin
+      if (bist_mode && uses_table(opcode, address)) begin
         status = STATUS_ERROR;
         return;
       end

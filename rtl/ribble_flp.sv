@@ -294,6 +294,14 @@ module ribble_flp #(
     .bist_fail        (bist_fail_bits[3])
   );
 
+  // Check that every descriptor lookup serves a beat taken at the pins three edges before
+  always_ff @(posedge core_clk) begin
+    if (!core_reset) begin
+      assert (!lookup_enable || $past(beat_valid && !bist_mode, 3))
+        else $error("descriptor lookup without a valid beat at its stage");
+    end
+  end
+
   // Crossbar control
   logic [WINDOW_BITS-1:0]   select_window;
   logic [64*INDEX_BITS-1:0] select_source;

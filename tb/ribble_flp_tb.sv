@@ -148,6 +148,8 @@ module ribble_flp_tb;
   localparam int FORMAT_ALL_Q0 = 4;
   localparam int FORMAT_ALL_Q2 = 5;
   localparam int FORMAT_LENGTH_ZERO = 6;
+  localparam int FORMAT_ALL_Q1 = 7;
+  localparam int FORMAT_ALL_Q3 = 8;
 
   // Flit to send: up to four beats, then idle cycles
   class flit_item;
@@ -577,6 +579,7 @@ module ribble_flp_tb;
     int core_accesses;
     bit descriptor_blocked;
     int passed_words;
+    int collisions;
 
     function bit is_passing(logic [63:0] word);
       return word[63] || (word[62:59] != 4'd0);
@@ -682,6 +685,7 @@ module ribble_flp_tb;
         if (in_passing) begin
           node_buffer = pass_word(in_word);
           node_buffer_valid = 1;
+          collisions++;
         end
         ring_answer(out_word, edge_number);
         return;
@@ -804,6 +808,13 @@ module ribble_flp_tb;
       ring_wait(tag, status, read_data);
       if (status < 0) begin
         return;
+      end
+
+      // A register access completes within ten core cycles, one ring cycle, so
+      // the answer leaves within three more ring edges past the answer synchronizer
+      if (!model.uses_table(opcode, address) && own[tag].answer_edge - own[tag].taken_edge > 4) begin
+        fail($sformatf("register access %04h answered %0d ring cycles after it was taken", address,
+                       own[tag].answer_edge - own[tag].taken_edge));
       end
       model.access(opcode, address, data, descriptor_blocked, expected_status, expected_data, known);
       if (status != expected_status) begin
@@ -977,6 +988,8 @@ module ribble_flp_tb;
         FORMAT_LOW_PAIR: queue = slot % 2;
         FORMAT_HIGH_PAIR: queue = 2 + slot % 2;
         FORMAT_ALL_Q0: queue = 0;
+        FORMAT_ALL_Q1: queue = 1;
+        FORMAT_ALL_Q3: queue = 3;
         default: queue = 2;
       endcase
       length = 16;
@@ -1001,7 +1014,10 @@ module ribble_flp_tb;
     task load_work_tables();
       load_profile(0, 0);
       load_match(0, WORK_KEY, WORK_MASK, 0, 1);
-      for (int format = FORMAT_EACH; format <= FORMAT_ALL_Q2; format++) begin
+      for (int format = FORMAT_EACH; format <= FORMAT_ALL_Q3; format++) begin
+        if (format == FORMAT_LENGTH_ZERO) begin
+          continue;
+        end
         for (int slot = 0; slot < 4; slot++) begin
           load_descriptor(slot, format, work_descriptor(format, slot));
         end
@@ -1448,42 +1464,105 @@ module ribble_flp_tb;
       $display("delivered q0 %0d, q1 %0d, q2 %0d, q3 %0d messages", transfers[0], transfers[1],
                transfers[2], transfers[3]);
       check_counters();
+
+      // Work tables under stalling consumers
+      idle_noise = 0;
+      for (int i = 0; i < 11; i++) begin
+        ring_write(match_address(i, 2), 32'h0);
+      end
+      load_work_tables();
+      queue_stress(300);
+      check_counters();
     endtask
 
-    // Core reset alone in mid-traffic
-    task test_core_reset();
+    // Work tables at full load with consumers that stall at random, so that
+    // backlogs form in the banks and the read side catches up two entries at a time
+    task queue_stress(int flits);
+      int choices[7] = '{FORMAT_EACH, FORMAT_LOW_PAIR, FORMAT_HIGH_PAIR, FORMAT_ALL_Q0, FORMAT_ALL_Q1,
+                         FORMAT_ALL_Q2, FORMAT_ALL_Q3};
+      bit sending;
+      $display("queue stress, %0d flits", flits);
+      sending = 1;
+      fork
+        begin : consumers
+          while (sending) begin
+            for (int q = 0; q < QUEUE_COUNT; q++) begin
+              case (random_below(4))
+                0: ready_percent[q] = 0;
+                1: ready_percent[q] = 70;
+                2: ready_percent[q] = 85;
+                default: ready_percent[q] = 95;
+              endcase
+            end
+            wait_core(10 + random_below(50));
+          end
+        end
+        begin : source
+          for (int n = 0; n < flits; n++) begin
+            int formats[4];
+            for (int j = 0; j < 4; j++) begin
+              formats[j] = choices[random_below(7)];
+            end
+            send_work_flit(formats, chance(80) ? 0 : random_below(4));
+            while (flit_plan.size() > 4) begin
+              @(posedge core_clk);
+            end
+          end
+          wait_sent();
+          sending = 0;
+        end
+      join
+      set_ready(100);
+      drain();
+
+      // Bursts into drained queues
+      $display("bursts into drained queues, %0d flits", flits);
+      for (int n = 0; n < flits; n++) begin
+        int formats[4];
+        for (int j = 0; j < 4; j++) begin
+          formats[j] = choices[random_below(7)];
+        end
+        send_work_flit(formats, random_below(12));
+        while (flit_plan.size() > 4) begin
+          @(posedge core_clk);
+        end
+      end
+      drain();
+    endtask
+
+    // Read back both words of every loaded descriptor
+    task check_descriptors();
       logic [31:0] value;
+      int entries[$];
+      for (int t = 0; t < 4; t++) begin
+        for (int a = 0; a < 128; a++) begin
+          if (model.descriptor_known[t][a]) begin
+            entries.push_back(128 * t + a);
+          end
+        end
+      end
+      foreach (entries[i]) begin
+        ring_read(desc_address(entries[i] / 128, entries[i] % 128, 0), value);
+        ring_read(desc_address(entries[i] / 128, entries[i] % 128, 1), value);
+      end
+      $display("%0d descriptors read back", entries.size());
+    endtask
+
+    // Core reset alone in mid-traffic, with a ring access in the first ring cycle after the release
+    task core_reset_round(int parity, bit near_edge);
+      logic [31:0] value;
+      logic [31:0] shift;
       int status;
       int tag;
+      int write_tag;
       int formats[16];
       logic [7:0] bytes[FLIT_BYTES];
-      int flit_error[4] = '{FORMAT_LENGTH_ZERO, FORMAT_EACH, FORMAT_EACH, FORMAT_EACH};
-      logic [63:0] kept;
       int release_ring_edge;
 
-      load_work_tables();
-      load_match(1, 32'h0BAD_F00D, 32'hFFFF_FFFF, 2, 1);
-      load_profile(2, 5);
-      load_profile(6, 3);
-      load_descriptor(0, FORMAT_LENGTH_ZERO, work_descriptor(FORMAT_LENGTH_ZERO, 0));
-      kept = make_descriptor(1, 3, 8'h77, 3, 11, 0);
-      load_descriptor(2, 7, kept);
-
-      // Raise every error counter
-      set_ready(100);
-      flit_plan.push_back(make_beat_item(0, random_beat(), 2));
-      for (int m = 0; m < 16; m++) begin
-        formats[m] = FORMAT_EACH;
+      if (!near_edge) begin
+        set_parity(parity);
+        $display("core reset mid-cycle in mid-traffic after %0d accesses", core_accesses);
       end
-      build_flit(32'h1111_1111, 0, formats, bytes);
-      flit_plan.push_back(make_item(bytes, 2, 0));
-      send_work_flit(flit_error, 2);
-      drain();
-      check_counters();
-
-      // Reset in mid-traffic with transfers pending, after an odd number of accesses
-      set_parity(1);
-      $display("core reset in mid-traffic after %0d accesses", core_accesses);
       set_ready(60);
       for (int n = 0; n < 100; n++) begin
         send_full_load_flit();
@@ -1491,6 +1570,21 @@ module ribble_flp_tb;
       wait_core(150);
       set_ready(100);
       wait_core(2);
+
+      // Keep a descriptor write waiting behind the beats across a reset at an edge
+      write_tag = -1;
+      if (near_edge) begin
+        descriptor_blocked = 1;
+        ring_write(desc_address(1, 9, 0), 32'h0000_A001 | 32'(parity));
+        set_parity(parity ^ 1);
+        $display("core reset 5 ps before a core edge in mid-traffic after %0d accesses, the last waiting",
+                 core_accesses + 1);
+        ring_send(OPCODE_WRITE, desc_address(1, 9, 1), 32'h0, 0, write_tag);
+        while (!own[write_tag].taken) begin
+          @(posedge ring_clk);
+        end
+        wait_ring(2);
+      end
       begin
         int tries;
         tries = 0;
@@ -1505,14 +1599,31 @@ module ribble_flp_tb;
         end
       end
       reset_noise = 1;
+      if (near_edge) begin
+        @(posedge core_clk);
+        #(core_period - 0.005);
+      end
       assert_core_reset();
+
+      // The waiting write finishes done or error, and the table follows its answer
+      if (near_edge) begin
+        ring_wait(write_tag, status, value);
+        descriptor_blocked = 0;
+        $display("descriptor write waiting at the reset answered %s", status_name(status));
+        if (status == STATUS_DONE) begin
+          model.descriptor[1][9] = {32'h0, model.staging[0]};
+          model.descriptor_known[1][9] = model.staging_known[0];
+        end else if (status != STATUS_ERROR) begin
+          fail($sformatf("descriptor write waiting at the reset answered %s", status_name(status)));
+        end
+      end
 
       // Access during the reset is answered error
       wait_ring(2);
       ring_expect(OPCODE_READ, ADDRESS_ID, 32'h0, STATUS_ERROR, "read during core reset");
       wait_ring(4);
 
-      // Release with a ring access in the first ring cycle after it
+      // Beats at the release: dropped up to the fourth edge, a flit from the fifth
       for (int e = 1; e <= 8; e++) begin
         release_valid[e] = 1'b1;
         release_first[e] = (e == 4 || e == 5);
@@ -1527,8 +1638,11 @@ module ribble_flp_tb;
           release_data[5 + j][8*i +: 8] = bytes[64 * j + i];
         end
       end
+
+      // Release with a ring access in the first ring cycle after it
+      shift = 32'(9 + parity);
       @(posedge ring_clk);
-      ring_send(OPCODE_WRITE, profile_address(6), 32'd9, 0, tag);
+      ring_send(OPCODE_WRITE, profile_address(6), shift, 0, tag);
       #(RING_PERIOD * 0.5);
       @(posedge core_clk);
       #(core_period * 0.4);
@@ -1542,7 +1656,7 @@ module ribble_flp_tb;
       end
       $display("access in the first ring cycle after the release answered %s", status_name(status));
       if (status == STATUS_DONE) begin
-        model.profile_shift[6] = 4'd9;
+        model.profile_shift[6] = shift[3:0];
       end else if (status != STATUS_ERROR) begin
         fail($sformatf("first access after the core reset answered %s", status_name(status)));
       end
@@ -1567,10 +1681,11 @@ module ribble_flp_tb;
       end
       ring_read(profile_address(0), value);
       ring_read(profile_address(2), value);
-      ring_read(desc_address(2, 7, 0), value);
-      ring_read(desc_address(2, 7, 1), value);
-      for (int slot = 0; slot < 4; slot++) begin
-        ring_read(desc_address(slot, FORMAT_HIGH_PAIR, 0), value);
+      if (near_edge) begin
+        check_descriptors();
+      end else begin
+        ring_read(desc_address(2, 7, 0), value);
+        ring_read(desc_address(2, 7, 1), value);
       end
 
       // Resume traffic after re-enabling
@@ -1584,6 +1699,73 @@ module ribble_flp_tb;
       end
       drain();
       check_counters();
+    endtask
+
+    // The link restores 128 credits for each queue, and the queues take them all
+    task check_restored_credits();
+      int each[4] = '{FORMAT_EACH, FORMAT_EACH, FORMAT_EACH, FORMAT_EACH};
+      logic [31:0] value;
+      $display("128 credits a queue after the reset, consumers stalled");
+      restore_credits();
+      clear_measurements();
+      set_ready(0);
+      for (int n = 0; n < 33; n++) begin
+        send_work_flit(each, 0);
+      end
+      wait_core(400);
+      for (int q = 0; q < QUEUE_COUNT; q++) begin
+        if (credits[q] != 0 || model.entries[q] != QUEUE_ENTRIES) begin
+          fail($sformatf("q%0d: %0d credits left, %0d entries held, expected 0 and %0d", q, credits[q],
+                         model.entries[q], QUEUE_ENTRIES));
+        end
+      end
+      if (credit_stalls == 0 || flit_plan.size() != 1) begin
+        fail("the link did not run out of credits");
+      end
+      ring_read(ADDRESS_STATUS, value);
+      if (value[3:0] != 4'b0000) begin
+        fail($sformatf("overflow flags %04b with the restored credits", value[3:0]));
+      end
+      set_ready(100);
+      drain();
+    endtask
+
+    task test_core_reset();
+      logic [31:0] value;
+      int status;
+      int tag;
+      int formats[16];
+      logic [7:0] bytes[FLIT_BYTES];
+      logic [63:0] kept;
+
+      load_work_tables();
+      load_match(1, 32'h0BAD_F00D, 32'hFFFF_FFFF, 2, 1);
+      load_profile(2, 5);
+      load_profile(6, 3);
+      load_descriptor(0, FORMAT_LENGTH_ZERO, work_descriptor(FORMAT_LENGTH_ZERO, 0));
+      kept = make_descriptor(1, 3, 8'h77, 3, 11, 0);
+      load_descriptor(2, 7, kept);
+      load_descriptor(1, 9, make_descriptor(1, 2, 8'h19, 0, 4, 0));
+
+      // Raise every error counter
+      set_ready(100);
+      flit_plan.push_back(make_beat_item(0, random_beat(), 2));
+      for (int m = 0; m < 16; m++) begin
+        formats[m] = FORMAT_EACH;
+      end
+      build_flit(32'h1111_1111, 0, formats, bytes);
+      flit_plan.push_back(make_item(bytes, 2, 0));
+      formats[0] = FORMAT_LENGTH_ZERO;
+      send_slot_flit(formats, 2);
+      drain();
+      check_counters();
+
+      // Reset after an odd number of accesses, then use every restored credit
+      core_reset_round(1, 0);
+      check_restored_credits();
+
+      // Reset just before an edge after an even number of accesses
+      core_reset_round(0, 1);
 
       // Short reset while a descriptor write waits, after an even number of accesses
       set_ready(100);
@@ -1630,8 +1812,13 @@ module ribble_flp_tb;
       check_counters();
     endtask
 
-    // Ring reset alone in mid-traffic
-    task ring_reset_round(int parity, bit full_load);
+    // Ring reset alone in mid-traffic, with nothing, a profile write or a waiting
+    // descriptor write in the core, and a request at the fifth edge after the release
+    localparam int RING_IDLE = 0;
+    localparam int RING_PROFILE = 1;
+    localparam int RING_DESCRIPTOR = 2;
+
+    task ring_reset_round(int parity, int in_flight);
       logic [31:0] value;
       int status;
       int tag;
@@ -1640,19 +1827,28 @@ module ribble_flp_tb;
       int release_edge;
 
       set_parity(parity);
-      if (full_load) begin
-        $display("ring reset during a waiting descriptor write after %0d accesses",
-                 core_accesses + 1);
-        descriptor_blocked = 1;
-        ring_send(OPCODE_WRITE, desc_address(1, 9, 1), 32'h0, 0, tag);
-      end else begin
-        $display("ring reset during a profile write after %0d accesses", core_accesses + 1);
-        ring_send(OPCODE_WRITE, profile_address(7), 32'd5, 0, tag);
+      case (in_flight)
+        RING_DESCRIPTOR: begin
+          $display("ring reset during a waiting descriptor write, the access after %0d",
+                   core_accesses);
+          descriptor_blocked = 1;
+          ring_send(OPCODE_WRITE, desc_address(1, 9, 1), 32'h0, 0, tag);
+        end
+        RING_PROFILE: begin
+          $display("ring reset during a profile write, the access after %0d", core_accesses);
+          ring_send(OPCODE_WRITE, profile_address(7), 32'd5, 0, tag);
+        end
+        default: begin
+          $display("ring reset with no access running, after %0d accesses", core_accesses);
+          tag = -1;
+        end
+      endcase
+      if (in_flight != RING_IDLE) begin
+        while (!own[tag].taken) begin
+          @(posedge ring_clk);
+        end
+        own[tag].discarded = 1;
       end
-      while (!own[tag].taken) begin
-        @(posedge ring_clk);
-      end
-      own[tag].discarded = 1;
 
       // Assert between edges once the access has reached the core
       @(posedge ring_clk);
@@ -1665,7 +1861,9 @@ module ribble_flp_tb;
       if (ring_out_valid !== 1'b0) begin
         fail("ring_out_valid not low at once after the ring reset assertion");
       end
-      core_accesses++;
+      if (in_flight != RING_IDLE) begin
+        core_accesses++;
+      end
 
       // Words during the reset are ignored
       ring_send(OPCODE_READ, ADDRESS_ID, 32'h0, 0, ignored_tag);
@@ -1677,34 +1875,48 @@ module ribble_flp_tb;
       -> drive_pins;
       release_edge = ring_edge;
 
-      // Request in the first cycle the node may take it
+      // Requests at the fourth edge after the release, still ignored, and at the fifth
       wait_ring(3);
-      ring_send(OPCODE_READ, profile_address(7), 32'h0, full_load, first_tag);
-      ring_wait(first_tag, status, value);
+      ring_send(OPCODE_WRITE, profile_address(7), 32'd14, 0, ignored_tag);
+      own[ignored_tag].discarded = 1;
+      ring_send(OPCODE_READ, profile_address(7), 32'h0, in_flight == RING_DESCRIPTOR, first_tag);
+      if (in_flight == RING_IDLE) begin
+        ring_finish(first_tag, value);
+      end else begin
+        ring_wait(first_tag, status, value);
+      end
       if (own[first_tag].taken_edge != release_edge + 5) begin
         fail($sformatf("first request sampled at ring edge %0d, not the fifth after the release",
                        own[first_tag].taken_edge - release_edge));
       end
-      if (full_load) begin
-        if (status != STATUS_BUSY) begin
-          fail($sformatf("request while the discarded access runs answered %s, expected busy",
-                         status_name(status)));
+      case (in_flight)
+        RING_DESCRIPTOR: begin
+          if (status != STATUS_BUSY) begin
+            fail($sformatf("request while the discarded access runs answered %s, expected busy",
+                           status_name(status)));
+          end
+          wait_ring(30);
+          descriptor_blocked = 0;
         end
-        wait_ring(30);
-        descriptor_blocked = 0;
-      end else if (status != STATUS_DONE || (value != 32'd5 && value != 32'd1)) begin
-        fail($sformatf("first read after the ring reset answered %s with %08h",
-                       status_name(status), value));
-      end else begin
-        $display("discarded profile write %s in the core", value == 32'd5 ? "completed" : "was lost");
-        model.profile_shift[7] = value[3:0];
-      end
-      if (own[tag].answered) begin
+        RING_PROFILE: begin
+          if (status != STATUS_DONE || value != 32'd5) begin
+            fail($sformatf("first read after the ring reset answered %s with %08h, expected the discarded write's 5",
+                           status_name(status), value));
+          end
+          model.profile_shift[7] = 4'd5;
+        end
+        default: begin
+        end
+      endcase
+      if (in_flight != RING_IDLE && own[tag].answered) begin
         fail("answer of the discarded access left the node");
+      end
+      if (own[ignored_tag].taken_edge != release_edge + 4) begin
+        fail("bench timing: the ignored request missed the fourth ring edge after the release");
       end
 
       // The discarded access runs once only
-      ring_write(profile_address(7), 32'd10);
+      ring_write(profile_address(7), 32'(10 + parity));
       wait_ring(10);
       ring_read(profile_address(7), value);
     endtask
@@ -1715,12 +1927,14 @@ module ribble_flp_tb;
       load_profile(7, 1);
       set_ready(70);
       $display("background traffic with gaps");
-      for (int n = 0; n < 140; n++) begin
+      for (int n = 0; n < 160; n++) begin
         send_full_load_flit(random_below(4));
       end
       wait_core(60);
-      ring_reset_round(1, 0);
-      ring_reset_round(0, 0);
+      ring_reset_round(1, RING_IDLE);
+      ring_reset_round(0, RING_IDLE);
+      ring_reset_round(1, RING_PROFILE);
+      ring_reset_round(0, RING_PROFILE);
       drain();
       set_ready(100);
       $display("background traffic at full load");
@@ -1729,7 +1943,7 @@ module ribble_flp_tb;
         send_full_load_flit();
       end
       wait_core(40);
-      ring_reset_round(1, 1);
+      ring_reset_round(1, RING_DESCRIPTOR);
       wait_sent();
       if (credit_stalls != 0) begin
         fail($sformatf("full load waited %0d cycles for credits", credit_stalls));
@@ -1894,6 +2108,9 @@ module ribble_flp_tb;
       if ((own[tag].answer_edge - own[tag].taken_edge) * RING_PERIOD < 256.0 * core_period) begin
         fail("descriptor write answered busy before 256 core cycles");
       end
+      if ((own[tag].answer_edge - own[tag].taken_edge - 4) * RING_PERIOD > 256.0 * core_period) begin
+        fail("descriptor write answered busy long after 256 core cycles");
+      end
       descriptor_blocked = 0;
       drain();
 
@@ -1903,6 +2120,27 @@ module ribble_flp_tb;
       ring_write(desc_address(1, 12, 1), 32'h0);
       ring_read(desc_address(1, 12, 0), value);
       ring_read(desc_address(1, 12, 1), value);
+
+      // Every match entry enables and disables on its own
+      $display("match entry sweep");
+      for (int entry = 0; entry < 16; entry++) begin
+        logic [31:0] key;
+        int formats[16];
+        logic [7:0] bytes[FLIT_BYTES];
+        key = 32'h7100_0001 | (32'(entry) << 16);
+        for (int m = 0; m < 16; m++) begin
+          formats[m] = FORMAT_EACH;
+        end
+        build_flit(key, 0, formats, bytes);
+        load_match(entry, key, 32'hFFFF_FFFF, 0, 1);
+        flit_plan.push_back(make_item(bytes, 2, 1));
+        wait_sent();
+        ring_write(match_address(entry, 2), 32'h0);
+        flit_plan.push_back(make_item(bytes, 2, 1));
+        drain();
+      end
+      load_match(0, WORK_KEY, WORK_MASK, 0, 1);
+      check_counters();
 
       // A descriptor write is seen by the next flit that uses it
       load_descriptor(2, FORMAT_EACH, make_descriptor(1, 1, 8'h5A, 7, 13, 0));
@@ -1941,7 +2179,10 @@ module ribble_flp_tb;
         ring_finish(tag, value);
         wait_ring(25);
       end
-      $display("%0d passing words checked", passed_words);
+      $display("%0d passing words checked, %0d answers met a passing word", passed_words, collisions);
+      if (collisions == 0) begin
+        fail("no answer met a passing word");
+      end
 
       // Second request at idle is answered busy too
       ring_send(OPCODE_WRITE, profile_address(5), 32'd11, 0, tag);
@@ -2098,6 +2339,23 @@ module ribble_flp_tb;
       ring_write(ADDRESS_MATCH_ERRORS, 32'h1);
       ring_write(ADDRESS_DESC_ERRORS, 32'h0);
       check_counters();
+
+      // The descriptor error counter stops at its top
+      $display("4100 flits of 16 descriptor errors each");
+      for (int m = 0; m < 16; m++) begin
+        formats[m] = 2;
+      end
+      send_slot_flit(formats, 0);
+      for (int n = 1; n < 4100; n++) begin
+        flit_plan.push_back(flit_plan[flit_plan.size() - 1]);
+      end
+      drain();
+      check_counters();
+      if (model.descriptor_errors != COUNTER_MAX) begin
+        fail("bench stimulus did not saturate the descriptor error counter");
+      end
+      ring_write(ADDRESS_DESC_ERRORS, 32'h0);
+      check_counters();
     endtask
 
     // Stalled consumers overflow two queues
@@ -2158,6 +2416,30 @@ module ribble_flp_tb;
         fail("STATUS overflow flags wrong after clearing q0");
       end
 
+      // Overflow q1 and q3 as well
+      ready_percent[1] = 0;
+      ready_percent[3] = 0;
+      $display("q1 and q3 stalled, 48 flits");
+      for (int n = 0; n < 48; n++) begin
+        int odd[3] = '{FORMAT_ALL_Q1, FORMAT_ALL_Q3, FORMAT_EACH};
+        int formats[4];
+        for (int j = 0; j < 4; j++) begin
+          formats[j] = odd[random_below(3)];
+        end
+        send_work_flit(formats, random_below(2), 0);
+      end
+      wait_sent();
+      wait_core(30);
+      if (model.overflow != 4'b1110) begin
+        fail("bench stimulus did not overflow q1 and q3");
+      end
+      ring_read(ADDRESS_STATUS, value);
+      set_ready(100);
+      drain();
+      restore_credits();
+      ring_write(ADDRESS_STATUS, 32'h0000_0008);
+      ring_read(ADDRESS_STATUS, value);
+
       // A core reset clears the rest
       pulse_core_reset(20);
       ring_read(ADDRESS_STATUS, value);
@@ -2165,7 +2447,7 @@ module ribble_flp_tb;
     endtask
 
     // Memory test
-    task run_bist(output int cycles);
+    task run_bist(bit second_start, output int cycles);
       int start;
       @(posedge core_clk);
       #(core_period * 0.25);
@@ -2176,9 +2458,32 @@ module ribble_flp_tb;
       bist_start = 1'b0;
       -> drive_pins;
       start = core_edge;
+      model.bist_done = 0;
+      model.bist_fail = 0;
+      model.bist_fail_bits = '0;
       wait_core(2);
       if (bist_done !== 1'b0) begin
         fail("bist_done high just after a start");
+      end
+
+      // Results read zero while the test runs
+      begin
+        logic [31:0] value;
+        wait_core(400);
+        ring_read(ADDRESS_STATUS, value);
+        ring_read(ADDRESS_BIST_FAIL, value);
+      end
+
+      // A start while the test runs is ignored
+      if (second_start) begin
+        wait_core(100);
+        #(core_period * 0.25);
+        bist_start = 1'b1;
+        -> drive_pins;
+        wait_core(3);
+        #(core_period * 0.25);
+        bist_start = 1'b0;
+        -> drive_pins;
       end
       while (bist_done !== 1'b1 && core_edge - start < 5000) begin
         @(posedge core_clk);
@@ -2188,8 +2493,8 @@ module ribble_flp_tb;
         fail("bist_done never rose");
       end
       $display("memory test done after %0d cycles, bist_fail %b", cycles, bist_fail);
-      if (cycles < 1000 || cycles > 2000) begin
-        fail($sformatf("memory test took %0d cycles, far from 1300", cycles));
+      if (cycles < 1280 || cycles > 1400) begin
+        fail($sformatf("memory test took %0d cycles, outside 1280 to 1400", cycles));
       end
     endtask
 
@@ -2206,6 +2511,39 @@ module ribble_flp_tb;
         fail("bist_fault needs +stuck_desc and +stuck_bank");
       end
 
+      // A descriptor write that waits behind beats when bist_mode rises is answered error
+      if (!faulty) begin
+        int tag;
+        logic [31:0] unused;
+        load_work_tables();
+        set_ready(100);
+        for (int n = 0; n < 40; n++) begin
+          send_full_load_flit();
+        end
+        wait_core(40);
+        descriptor_blocked = 1;
+        ring_write(desc_address(1, 20, 0), 32'h0000_0C01);
+        ring_send(OPCODE_WRITE, desc_address(1, 20, 1), 32'h0, 0, tag);
+        while (!own[tag].taken) begin
+          @(posedge ring_clk);
+        end
+        wait_ring(2);
+        link_enabled = 0;
+        do begin
+          @(posedge core_clk);
+        end while (flit_active);
+        flit_plan.delete();
+        #(core_period * 0.1);
+        bist_mode = 1'b1;
+        -> drive_pins;
+        model.bist_mode = 1;
+        ring_finish(tag, unused);
+        descriptor_blocked = 0;
+        drain();
+        restore_credits();
+        link_enabled = 1;
+      end
+
       // Descriptor accesses answer error in memory test mode
       @(posedge core_clk);
       #(core_period * 0.25);
@@ -2217,7 +2555,12 @@ module ribble_flp_tb;
       ring_write(desc_address(1, 5, 1), 32'h0);
       ring_read(ADDRESS_ID, value);
 
-      run_bist(cycles);
+      // Staging words stay usable in memory test mode
+      ring_write(desc_address(2, 5, 0), 32'h5A5A_0F0F);
+      ring_write(match_address(0, 1), 32'hC3C3_1234);
+      ring_read(desc_address(3, 5, 1), value);
+
+      run_bist(!faulty, cycles);
       wait_core(5);
       if (bist_fail !== faulty) begin
         fail($sformatf("bist_fail %b, expected %b", bist_fail, faulty));
@@ -2249,11 +2592,12 @@ module ribble_flp_tb;
         wait_core(30);
 
         // A new start clears the result
-        run_bist(cycles);
+        run_bist(0, cycles);
         wait_core(5);
         if (bist_fail !== 1'b0) begin
           fail("bist_fail high after a clean second test");
         end
+        model.bist_done = 1;
       end
 
       // Results stay after leaving the test mode
@@ -2269,6 +2613,11 @@ module ribble_flp_tb;
       check_counters();
       ring_read(ADDRESS_BIST_FAIL, value);
 
+      // Commit the staging word written in memory test mode
+      ring_write(desc_address(2, 5, 1), 32'h0000_0000);
+      ring_read(desc_address(2, 5, 0), value);
+      ring_read(desc_address(2, 5, 1), value);
+
       if (!faulty) begin
         $display("traffic after reloading the descriptors");
         load_work_tables();
@@ -2278,6 +2627,12 @@ module ribble_flp_tb;
         drain();
       end
 
+      if (!faulty) begin
+        logic [31:0] identity;
+        test_mode_ring();
+        ring_read(ADDRESS_ID, identity);
+      end
+
       // A core reset clears the result
       pulse_core_reset(10);
       if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
@@ -2285,6 +2640,88 @@ module ribble_flp_tb;
       end
       ring_read(ADDRESS_BIST_FAIL, value);
       check_counters();
+    endtask
+
+    // Ring node on core_clk in test mode, with ring_clk stopped
+    task test_mode_ring();
+      logic [63:0] request;
+      logic [63:0] passing;
+      logic [63:0] seen[$];
+      int seen_edge[$];
+      int start;
+      bit answered;
+      bit passed;
+
+      $display("test mode: the ring node on core_clk");
+      wait_ring(4);
+      ring_clock_run = 0;
+      #(2 * RING_PERIOD);
+
+      // Switch while core_clk is low
+      @(posedge core_clk);
+      #(core_period * 0.75);
+      test_mode = 1'b1;
+      -> drive_pins;
+      wait_core(8);
+
+      // A request for this node, then a passing word, one core cycle each
+      request = make_ring_word(0, 0, OPCODE_READ, 0, 61, ADDRESS_ID, 32'h0);
+      passing = make_ring_word(0, 2, OPCODE_WRITE, 0, PASSING_TAG, 16'h0042, 32'h1234_5678);
+      @(posedge core_clk);
+      #(core_period * 0.25);
+      ring_in_valid = 1'b1;
+      -> drive_pins;
+      ring_in_data = request;
+      -> drive_pins;
+      @(posedge core_clk);
+      #(core_period * 0.25);
+      start = core_edge;
+      ring_in_data = passing;
+      -> drive_pins;
+      @(posedge core_clk);
+      #(core_period * 0.25);
+      ring_in_valid = 1'b0;
+      -> drive_pins;
+      for (int c = 0; c < 40; c++) begin
+        #(core_period * 0.65);
+        if (ring_out_valid === 1'b1) begin
+          seen.push_back(ring_out_data);
+          seen_edge.push_back(core_edge - start);
+        end
+        @(posedge core_clk);
+        #(core_period * 0.25);
+      end
+      core_accesses++;
+
+      // The passing word leaves one cycle after it arrives, then the answer
+      answered = 0;
+      passed = 0;
+      foreach (seen[i]) begin
+        if (seen[i] === pass_word(passing) && seen_edge[i] == 1) begin
+          passed = 1;
+        end else if (seen[i] === {1'b1, 4'd0, 3'(OPCODE_READ), 2'(STATUS_DONE), 6'd61, ADDRESS_ID,
+                                  ID_VALUE}) begin
+          answered = 1;
+        end else begin
+          fail($sformatf("test mode: unexpected ring word %016h %0d cycles after the request",
+                         seen[i], seen_edge[i]));
+        end
+      end
+      if (!passed) begin
+        fail("test mode: the passing word did not leave one cycle after it arrived");
+      end
+      if (!answered) begin
+        fail("test mode: no answer to the request");
+      end
+
+      // Back to ring_clk while core_clk is low
+      @(posedge core_clk);
+      #(core_period * 0.75);
+      test_mode = 1'b0;
+      -> drive_pins;
+      #(RING_PERIOD);
+      ring_clock_run = 1;
+      wait_ring(3);
     endtask
 
     // Backlog of single-message entries drained under alternating beats
@@ -2322,6 +2759,10 @@ module ribble_flp_tb;
       transfer_logging = 1;
       ready_percent[0] = 100;
       wait_sent();
+      $display("q0 backlog at the last beat: %0d messages", model.expected[0].size());
+      if (model.expected[0].size() < 32) begin
+        fail("q0 backlog drained before the end of the window");
+      end
       start = transfer_log_start;
       stop = last_beat_edge;
       transfer_logging = 0;
@@ -2355,7 +2796,6 @@ module ribble_flp_tb;
     // ---------------------------------------------------------------------------
 
     task run();
-      real watchdog_us;
       errors = 0;
       core_period = 1.0;
       void'($value$plusargs("period_ns=%f", core_period));
@@ -2417,13 +2857,14 @@ module ribble_flp_tb;
       core_accesses = 0;
       descriptor_blocked = 0;
       passed_words = 0;
+      collisions = 0;
       $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
 
       fork
         core_loop();
         ring_loop();
         begin : watchdog
-          #(2000us);
+          #(100us);
           fail("watchdog expired");
           finish_bench();
         end
@@ -2467,12 +2908,16 @@ module ribble_flp_tb;
     end
   end
 
-  // Ring clock, 10 ns, offset from the core clock
+  // Ring clock, 10 ns, offset from the core clock; stops low while ring_clock_run is low
+  bit ring_clock_run = 1'b1;
+
   initial begin
     ring_clk = 1'b0;
     #(RING_PHASE);
     forever begin
-      ring_clk = ~ring_clk;
+      if (ring_clock_run || ring_clk) begin
+        ring_clk = ~ring_clk;
+      end
       #(RING_PERIOD / 2.0);
     end
   end
