@@ -550,7 +550,6 @@ module flp_queue #(
   logic [1:0] count_if_ready;
   logic [1:0] count_if_not_ready;
   message_t   message_if_ready;
-  message_t   message_if_not_ready;
   logic       valid_if_ready;
   logic       valid_if_not_ready;
   logic       second_left_if_ready;
@@ -566,22 +565,25 @@ module flp_queue #(
   assign count_if_ready           = load_if_ready ? count_after_load : append_count[1:0];
   assign count_if_not_ready       = load_if_not_ready ? count_after_load : append_count[1:0];
   assign message_if_ready         = out_second_left ? out_second : next_first;
-  assign message_if_not_ready     = out_valid ? out_message : next_first;
   assign valid_if_ready           = out_second_left || entry_waiting;
   assign valid_if_not_ready       = out_valid || entry_waiting;
   assign second_left_if_ready     = !out_second_left && next_pair;
   assign second_left_if_not_ready = out_valid ? out_second_left : next_pair;
   assign free_ptr_if_ready        = free_ptr + {7'd0, out_valid && !out_second_left};
 
-  // Open the output gates for anything that q_ready could load
-  // The message gate stays open while a message is held, and the select
-  // keeps it when q_ready is low.
+  // Load the output message through its gate, with q_ready on the enable
+  // A held message stays while q_ready is low, and the two next messages
+  // agree while out_valid is low, so q_ready drives a few gate enables
+  // in place of a select on every message bit.
+  logic message_load;
   logic message_clk;
   logic second_clk;
 
+  assign message_load = (q_ready || !out_valid) && (entry_waiting || out_second_left);
+
   flp_clock_gate u_message_gate (
     .clk         (clk),
-    .enable      (entry_waiting || out_second_left),
+    .enable      (message_load),
     .reset       (reset),
     .test_enable (scan_en),
     .gated_clk   (message_clk)
@@ -596,7 +598,7 @@ module flp_queue #(
   );
 
   always_ff @(posedge message_clk) begin
-    out_message <= q_ready ? message_if_ready : message_if_not_ready;
+    out_message <= message_if_ready;
   end
 
   always_ff @(posedge second_clk) begin
