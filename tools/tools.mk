@@ -16,3 +16,7 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 # Files whose change reruns the steps that use them
 SYNTH_TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
 PNR_TOOL_FILES := tools/tools.mk $(PNR_HOOKS)
+
+# Router steps of its own after detailed routing and at the end
+PNR_ROUTE_HOOKS := tools/route_hooks.tcl
+PNR_FINISH_HOOKS := tools/finish_hooks.tcl
