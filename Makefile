@@ -9,6 +9,8 @@ THREADS := 8
 
 include tools/tools.mk
 OPENROAD ?= openroad
+SIGNOFF ?= signoff
+PYTHON_EXE ?= python3
 
 # Kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -23,15 +25,27 @@ LIB_FILES := $(foreach vt,$(VT_LIST), \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+FAST_LIB_FILES := $(foreach vt,$(VT_LIST), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
 MACRO_LIB_FILES := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeram7_64x256.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEF_FILES := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 MACRO_LEF_FILES := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 TAP_CELL := TAPCELL_ASAP7_75t_R
+GDS_FILES := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Flops must have a scan twin, so synthesis maps to DFFHQN and never DFFHQx4
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG*
+
+# From the clock tree on, the clock gates may be sized to drive their
+# registers
+CTS_DONT_USE := $(filter-out ICG*,$(PNR_DONT_USE))
 
 # Design
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -47,12 +61,15 @@ REPORTS_DIR := $(BUILD_DIR)/reports
 LOG_DIR := $(BUILD_DIR)/logs
 STAMP_DIR := $(BUILD_DIR)/stamps
 
-export DESIGN THREADS PLATFORM_DIR LIB_FILES MACRO_LIB_FILES TECH_LEF SC_LEF_FILES \
-  MACRO_LEF_FILES TAP_CELL RTL_FILES WINDOW FLOW_SDC SDC_HELPER_DIR RESULTS_DIR REPORTS_DIR PNR_HOOKS
+export DESIGN THREADS PLATFORM_DIR LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES TECH_LEF SC_LEF_FILES \
+  MACRO_LEF_FILES TAP_CELL RTL_FILES WINDOW FLOW_SDC SDC_HELPER_DIR RESULTS_DIR REPORTS_DIR PNR_HOOKS \
+  PNR_ROUTE_HOOKS PNR_FINISH_HOOKS
 export QT_QPA_PLATFORM := offscreen
 
 # Stage inputs
-SDC_FILES := $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc))
+# The flow SDC and the files that it sources, which the flow alone reads
+SDC_FILES := $(FLOW_SDC) $(addprefix $(dir $(FLOW_SDC)),$(shell sed -n \
+  's/^source \[file join \$$here \([^]]*\)\]$$/\1/p' $(FLOW_SDC)))
 SETUP_FILES := flow/setup.tcl flow/settings/floorplan.tcl $(SDC_FILES) $(PNR_TOOL_FILES)
 SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES) scripts/count_cells.tcl
 FLOORPLAN_INPUTS := $(SETUP_FILES) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
@@ -60,6 +77,13 @@ FLOORPLAN_INPUTS := $(SETUP_FILES) flow/floorplan.tcl flow/macros.tcl flow/pins.
 PDN_INPUTS := $(SETUP_FILES) flow/pdn.tcl flow/settings/pdn.tcl
 PLACE_INPUTS := $(SETUP_FILES) flow/place.tcl flow/scan.tcl flow/settings/scan.tcl \
   flow/settings/place.tcl flow/picture.tcl
+CTS_INPUTS := $(SETUP_FILES) flow/cts.tcl flow/settings/cts.tcl flow/report.tcl flow/macro_clocks.tcl
+GROUTE_INPUTS := $(SETUP_FILES) flow/groute.tcl flow/settings/route.tcl flow/report.tcl \
+  flow/settings/cts.tcl flow/macro_clocks.tcl
+ROUTE_INPUTS := $(SETUP_FILES) flow/route.tcl flow/settings/route.tcl flow/report.tcl \
+  $(PNR_ROUTE_HOOKS)
+FINAL_INPUTS := $(SETUP_FILES) flow/finish.tcl flow/settings/finish.tcl flow/report.tcl \
+  flow/route_picture.tcl scripts/gds_merge.py $(PNR_FINISH_HOOKS)
 
 # Name each stage by the content of its inputs and settings, chained to the
 # stage before, so that a stage reruns when a content changes, not a date
@@ -68,11 +92,19 @@ SYNTH_HASH := $(call content_hash,$(SYNTH_INPUTS),$(RTL_FILES) $(WINDOW) $(VT_LI
 FLOORPLAN_HASH := $(call content_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH) $(PNR_DONT_USE) $(SC_LEF_FILES) $(MACRO_LEF_FILES))
 PDN_HASH := $(call content_hash,$(PDN_INPUTS),$(FLOORPLAN_HASH))
 PLACE_HASH := $(call content_hash,$(PLACE_INPUTS),$(PDN_HASH))
+CTS_HASH := $(call content_hash,$(CTS_INPUTS),$(PLACE_HASH) $(CTS_DONT_USE) $(FAST_LIB_FILES))
+GROUTE_HASH := $(call content_hash,$(GROUTE_INPUTS),$(CTS_HASH))
+ROUTE_HASH := $(call content_hash,$(ROUTE_INPUTS),$(GROUTE_HASH))
+FINAL_HASH := $(call content_hash,$(FINAL_INPUTS),$(ROUTE_HASH) $(GDS_FILES) $(LAYER_MAP))
 
 SYNTH_STAMP := $(STAMP_DIR)/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(STAMP_DIR)/floorplan.$(FLOORPLAN_HASH)
 PDN_STAMP := $(STAMP_DIR)/pdn.$(PDN_HASH)
 PLACE_STAMP := $(STAMP_DIR)/place.$(PLACE_HASH)
+CTS_STAMP := $(STAMP_DIR)/cts.$(CTS_HASH)
+GROUTE_STAMP := $(STAMP_DIR)/groute.$(GROUTE_HASH)
+ROUTE_STAMP := $(STAMP_DIR)/route.$(ROUTE_HASH)
+FINAL_STAMP := $(STAMP_DIR)/final.$(FINAL_HASH)
 
 # Forget a stage whose result is gone
 forget_missing = $(if $(wildcard $(2)),,$(shell rm -f $(STAMP_DIR)/$(1).*))
@@ -80,13 +112,21 @@ $(call forget_missing,synth,$(RESULTS_DIR)/synth.v)
 $(call forget_missing,floorplan,$(RESULTS_DIR)/2_floorplan.odb)
 $(call forget_missing,pdn,$(RESULTS_DIR)/3_pdn.odb)
 $(call forget_missing,place,$(RESULTS_DIR)/4_place.odb)
+$(call forget_missing,cts,$(RESULTS_DIR)/5_cts.odb)
+$(call forget_missing,groute,$(RESULTS_DIR)/6_groute.odb)
+$(call forget_missing,route,$(RESULTS_DIR)/7_route.odb)
+$(call forget_missing,final,$(RESULTS_DIR)/final.gds)
 
-.PHONY: synth floorplan pdn place check_floorplan test_checks test_count_cells test_check_floorplan clean_build
+.PHONY: synth floorplan pdn place cts groute route final signoff check_floorplan test_checks test_count_cells test_check_floorplan clean_build
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 pdn: $(PDN_STAMP)
 place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+groute: $(GROUTE_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
 
 # Make the build folder, also where build is a link to a missing folder
 $(STAMP_DIR):
@@ -119,6 +159,39 @@ $(PLACE_STAMP): | $(PDN_STAMP)
 	DONT_USE_CELLS='$(PNR_DONT_USE)' $(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOG_DIR)/place.log
 	$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
 	touch $@
+
+# Clock trees, SRAM clocks and timing repair at both corners
+$(CTS_STAMP): | $(PLACE_STAMP)
+	rm -f $(STAMP_DIR)/cts.* $(STAMP_DIR)/groute.* $(STAMP_DIR)/route.* $(STAMP_DIR)/final.*
+	DONT_USE_CELLS='$(CTS_DONT_USE)' $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log
+	touch $@
+
+# Global route and repair on its wires
+$(GROUTE_STAMP): | $(CTS_STAMP)
+	rm -f $(STAMP_DIR)/groute.* $(STAMP_DIR)/route.* $(STAMP_DIR)/final.*
+	DONT_USE_CELLS='$(CTS_DONT_USE)' $(PNR_RUN) flow/groute.tcl 2>&1 | tee $(LOG_DIR)/groute.log
+	touch $@
+
+# Detailed route, repair on extracted wires and the antenna check
+$(ROUTE_STAMP): | $(GROUTE_STAMP)
+	rm -f $(STAMP_DIR)/route.* $(STAMP_DIR)/final.*
+	DONT_USE_CELLS='$(CTS_DONT_USE)' $(PNR_RUN) flow/route.tcl 2>&1 | tee $(LOG_DIR)/route.log
+	touch $@
+
+# Fill, final database and DEF, the merged GDS and a picture of the routing
+$(FINAL_STAMP): | $(ROUTE_STAMP)
+	rm -f $(STAMP_DIR)/final.* $(RESULTS_DIR)/final.gds
+	DONT_USE_CELLS='$(CTS_DONT_USE)' $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/finish.log
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(RESULTS_DIR)/final.def --tech $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES) --gds $(GDS_FILES) \
+	  --allow-empty fakeram --top $(DESIGN) --out $(RESULTS_DIR)/final.gds 2>&1 | tee $(LOG_DIR)/gds.log
+	$(OPENROAD) -no_init -no_splash -exit flow/route_picture.tcl 2>&1 | tee $(LOG_DIR)/route_picture.log
+	touch $@
+
+# Build every level to GDS and run the sign-off. It takes long and much
+# memory: run one at a time.
+signoff: $(FINAL_STAMP)
+	$(SIGNOFF) run signoff/$(DESIGN).toml 2>&1 | tee $(LOG_DIR)/signoff.log
 
 # Floorplan and scan targets of the placed design
 check_floorplan: $(PLACE_STAMP)

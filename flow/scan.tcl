@@ -2,15 +2,15 @@
 
 source [file dirname [info script]]/settings/scan.tcl
 
-# Tell whether a flop stays off the chains
+# Give the reason that a flop stays off the chains, or nothing
 proc scan_excluded {name} {
   global scan_exclude
-  foreach pattern $scan_exclude {
+  foreach {pattern reason} $scan_exclude {
     if {[regexp $pattern $name]} {
-      return 1
+      return $reason
     }
   }
-  return 0
+  return ""
 }
 
 # Swap each plain flop for its scan twin in place, with its enable on scan_en.
@@ -29,11 +29,12 @@ proc swap_scan_flops {} {
       continue
     }
     set name [$inst getName]
-    if {[scan_excluded $name] || ![dict exists $scan_twins $kind]} {
-      if {![scan_excluded $name]} {
+    set reason [scan_excluded $name]
+    if {$reason ne "" || ![dict exists $scan_twins $kind]} {
+      if {$reason eq ""} {
         error "scan: $name ($master_name) has no scan twin and is not listed as excluded"
       }
-      puts $report "$name $master_name"
+      puts $report "$name $master_name: $reason"
       lappend excluded $name
       continue
     }
@@ -56,36 +57,81 @@ proc swap_scan_flops {} {
   puts "scan: $swapped flops swapped for scan twins, [llength $excluded] left off the chains"
 }
 
+# Remove a net that no port or cell reads, with its drivers, and so on
+# back through the nets that those drivers read
+proc remove_dead_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  set inputs {}
+  foreach driver $drivers {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead_net $input
+  }
+}
+
 # Stitch the scan flops into chains by location: a serpentine over bands
-# of rows from the southwest corner, cut into chains that differ by at
-# most one flop
+# of rows from the southwest corner, the ring domain's flops last, cut into
+# chains that differ by at most one flop
 proc stitch_scan_chains {} {
-  global scan_chain_count scan_band_height reports_dir
+  global scan_chain_count scan_band_height scan_ring_domain scan_lockup_cell scan_out_buffer reports_dir
   set block [ord::get_db_block]
+  set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
   set band [expr {round($scan_band_height * $dbu)}]
 
-  # Collect the scan flops with their band and place
-  set flops {}
+  # Collect the scan flops of each domain with their band and place
+  set groups [dict create core {} ring {}]
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] eq "NULL" || [scan_excluded [$inst getName]]} {
+    if {[$inst findITerm SI] eq "NULL" || [scan_excluded [$inst getName]] ne ""} {
       continue
+    }
+    set domain core
+    foreach pattern $scan_ring_domain {
+      if {[regexp $pattern [$inst getName]]} {
+        set domain ring
+      }
     }
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
     set along [expr {$row % 2 ? -$x : $x}]
-    lappend flops [list $row $along $inst]
+    dict lappend groups $domain [list $row $along $inst $domain]
   }
-  # lsort keeps the order of equal keys, so bands stay ordered along x
-  set flops [lsort -integer -index 1 $flops]
-  set flops [lsort -integer -index 0 $flops]
+
+  # Order each domain along the serpentine. lsort keeps the order of equal
+  # keys, so bands stay ordered along x.
+  set flops {}
+  foreach domain {core ring} {
+    set members [lsort -integer -index 1 [dict get $groups $domain]]
+    lappend flops {*}[lsort -integer -index 0 $members]
+  }
   set total [llength $flops]
   set base [expr {$total / $scan_chain_count}]
   set longer [expr {$total % $scan_chain_count}]
 
-  # Link each chain from its scan_in port to its scan_out port
+  # Link each chain from its scan_in port to its scan_out port, with a
+  # lockup latch where the domain changes
   set report [open $reports_dir/scan_chains.txt w]
   set index 0
+  set lockups 0
+  set lockup_master [$db findMaster $scan_lockup_cell]
+  set buffer_master [$db findMaster $scan_out_buffer]
   for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set length [expr {$base + ($chain < $longer ? 1 : 0)}]
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -96,40 +142,52 @@ proc stitch_scan_chains {} {
       $scan_in connect $previous
     }
     puts $report "chain $chain length $length"
+    set last_flop ""
+    set last_domain ""
     for {set i 0} {$i < $length} {incr i} {
-      set flop [lindex $flops $index 2]
+      lassign [lindex $flops $index] row along flop domain
+
+      # Hold the data of the last core flop for half a cycle on its own clock
+      if {$last_domain ne "" && $domain ne $last_domain} {
+        set name "scan_lockup_$chain"
+        set latch [odb::dbInst_create $block $lockup_master $name]
+        [$latch findITerm D] connect $previous
+        [$latch findITerm CLK] connect [[$last_flop findITerm CLK] getNet]
+        set previous [odb::dbNet_create $block "${name}_q"]
+        [$latch findITerm Q] connect $previous
+        $latch setLocation {*}[$flop getLocation]
+        $latch setPlacementStatus PLACED
+        puts $report "  $name lockup latch from $last_domain to $domain"
+        incr lockups
+      }
+
       [$flop findITerm SI] connect $previous
       set previous [[$flop findITerm QN] getNet]
       if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block "[$flop getName]_scan"]
         [$flop findITerm QN] connect $previous
       }
-      puts $report "  [$flop getName]"
+      puts $report "  [$flop getName] $domain"
+      set last_flop $flop
+      set last_domain $domain
       incr index
     }
 
-    # Move scan_out from its tie cell to the last flop
+    # Move scan_out from its tie cells to a buffer after the last flop
     set tied [$scan_out getNet]
     $scan_out disconnect
-    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-      set ties {}
-      set loads 0
-      foreach iterm [$tied getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lappend ties [$iterm getInst]
-        } else {
-          incr loads
-        }
-      }
-      if {$loads == 0} {
-        foreach tie $ties {
-          odb::dbInst_destroy $tie
-        }
-        odb::dbNet_destroy $tied
-      }
+    remove_dead_net $tied
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+    if {$out_net eq "NULL"} {
+      set out_net [odb::dbNet_create $block "scan_out_$chain"]
     }
-    $scan_out connect $previous
+    [$buffer findITerm Y] connect $out_net
+    $scan_out connect $out_net
+    $buffer setLocation {*}[$last_flop getLocation]
+    $buffer setPlacementStatus PLACED
   }
   close $report
-  puts "scan: $total flops on $scan_chain_count chains of $base to [expr {$base + ($longer ? 1 : 0)}]"
+  puts "scan: $total flops on $scan_chain_count chains of $base to [expr {$base + ($longer ? 1 : 0)}], [dict size $groups] domains, $lockups lockup latches"
 }

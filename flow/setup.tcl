@@ -11,8 +11,20 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF_FILES) $::env(MACRO_LEF_FILES)] {
   read_lef $lef
 }
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
-  read_liberty $lib
+
+# Read the slow corner, and the fast one too in the stages that repair hold
+if {[info exists timing_corners] && "fast" in $timing_corners} {
+  define_corners slow fast
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty $lib
+  }
 }
 
 # Read the netlist or the last stage's database, whose routing layers

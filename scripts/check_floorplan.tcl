@@ -306,6 +306,11 @@ proc driver_of {net} {
     if {[$inst findITerm SI] ne "NULL"} {
       return [list flop $inst]
     }
+    if {[[$inst getMaster] getName] eq $::scan_lockup_cell} {
+      set ::lockup_seen 1
+      set net [[$inst findITerm D] getNet]
+      continue
+    }
     set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
     if {[llength $inputs] != 1} {
       return [list cell $inst]
@@ -315,10 +320,23 @@ proc driver_of {net} {
   return {}
 }
 
-# Scan chains: walk each back from scan_out to scan_in
+# Tell the clock domain of a flop by its name
+proc domain_of {inst} {
+  foreach pattern $::scan_ring_domain {
+    if {[regexp $pattern [$inst getName]]} {
+      return ring
+    }
+  }
+  return core
+}
+
+# Scan chains: walk each back from scan_out to scan_in, and count the
+# domain changes that have no lockup latch
 set on_chain [dict create]
 set lengths {}
 set broken {}
+set unlocked 0
+set lockups 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set out [$block findBTerm "scan_out\[$chain\]"]
   set driver [expr {$out eq "NULL" ? {} : [driver_of [$out getNet]]}]
@@ -330,7 +348,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     dict set on_chain [$flop getName] $chain
     incr length
+    set ::lockup_seen 0
     set driver [driver_of [[$flop findITerm SI] getNet]]
+    if {$::lockup_seen} {
+      incr lockups
+    }
+    if {[lindex $driver 0] eq "flop" && [domain_of [lindex $driver 1]] ne [domain_of $flop] && !$::lockup_seen} {
+      incr unlocked
+    }
   }
   if {$driver ne [list port "scan_in\[$chain\]"]} {
     lappend broken $chain
@@ -341,6 +366,7 @@ result [expr {[llength $broken] == 0}] "$scan_chain_count chains run from scan_i
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 result [expr {$longest - $shortest <= 1}] "chains balanced within one flop ($shortest to $longest)"
+result [expr {$unlocked == 0}] "every change of clock domain on a chain has a lockup latch ($lockups latches, $unlocked changes without)"
 
 # Every scan flop on a chain, every other flop listed as excluded
 set missing 0
@@ -354,7 +380,7 @@ foreach inst [$block getInsts] {
     }
   } elseif {[regexp {^(DFF|SDF)} $master]} {
     set excluded 0
-    foreach pattern $scan_exclude {
+    foreach {pattern reason} $scan_exclude {
       if {[regexp $pattern [$inst getName]]} {
         set excluded 1
       }
