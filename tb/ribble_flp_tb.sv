@@ -151,6 +151,11 @@ module ribble_flp_tb;
   localparam int FORMAT_ALL_Q1 = 7;
   localparam int FORMAT_ALL_Q3 = 8;
 
+  // Access in the core at a ring reset
+  localparam int RING_IDLE = 0;
+  localparam int RING_PROFILE = 1;
+  localparam int RING_DESCRIPTOR = 2;
+
   // Flit to send: up to four beats, then idle cycles
   class flit_item;
     logic [511:0] data[4];
@@ -1577,7 +1582,7 @@ module ribble_flp_tb;
         descriptor_blocked = 1;
         ring_write(desc_address(1, 9, 0), 32'h0000_A001 | 32'(parity));
         set_parity(parity ^ 1);
-        $display("core reset 5 ps before a core edge in mid-traffic after %0d accesses, the last waiting",
+        $display("core reset 5 ps before a core edge after %0d accesses, the last one waiting",
                  core_accesses + 1);
         ring_send(OPCODE_WRITE, desc_address(1, 9, 1), 32'h0, 0, write_tag);
         while (!own[write_tag].taken) begin
@@ -1814,10 +1819,6 @@ module ribble_flp_tb;
 
     // Ring reset alone in mid-traffic, with nothing, a profile write or a waiting
     // descriptor write in the core, and a request at the fifth edge after the release
-    localparam int RING_IDLE = 0;
-    localparam int RING_PROFILE = 1;
-    localparam int RING_DESCRIPTOR = 2;
-
     task ring_reset_round(int parity, int in_flight);
       logic [31:0] value;
       int status;
