@@ -3,6 +3,7 @@ module flp_ring_node (
   input  logic        clk,
   input  logic        reset,
   input  logic        mask_n,
+  input  logic        core_reset,
   input  logic        scan_en,
 
   // Ring
@@ -31,6 +32,17 @@ module flp_ring_node (
     .clk (clk),
     .d   (answer_toggle),
     .q   (answer_sync)
+  );
+
+  // Synchronize the core's reset
+  logic core_resetting;
+
+  flp_sync #(
+    .WIDTH (1)
+  ) u_core_reset_sync (
+    .clk (clk),
+    .d   (core_reset),
+    .q   (core_resetting)
   );
 
   // Classify the incoming word
@@ -175,8 +187,10 @@ module flp_ring_node (
     if (reset) begin
       // Keep a toggle that the core has not answered yet. Clearing it would
       // put a second change in flight, and the answer of the old access
-      // could then be taken for a later one.
-      if (request_toggle && !answer_sync) begin
+      // could then be taken for a later one. A core in reset executes
+      // nothing, so the toggle is cleared then, which also gives it a known
+      // value after power-up.
+      if (request_toggle && !answer_sync && !core_resetting) begin
         request_toggle <= 1'b1;
       end else begin
         request_toggle <= 1'b0;

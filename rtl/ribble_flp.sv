@@ -490,6 +490,7 @@ module ribble_flp #(
     .clk            (ring_clock),
     .reset          (ring_reset),
     .mask_n         (ring_mask_n),
+    .core_reset     (core_reset),
     .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
