@@ -10,4 +10,5 @@ Document                     Contents
 specification.rst            the design, floorplan, clocking and budgets
 interface.rst                ports, registers and behaviour, for verification
 design_review.rst            review findings, their fixes and covering tests
+checks.rst                   the project's own checks of netlists and layouts
 ============================ ==================================================
