@@ -1,0 +1,27 @@
+# Ribble-FLP functional mode
+
+# Work in ps and fF, as the kit's Liberty does
+set_units -time ps -capacitance fF
+
+# Create the clocks
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# Add the clock margins
+set here [file dirname [info script]]
+source [file join $here ribble_flp.margins.sdc]
+
+# Hold the test inputs low, as functional use does, which puts the ring node on ring_clk
+set_case_analysis 0 [get_ports {test_mode scan_en bist_mode}]
+
+# Keep core_clk off the ring node
+set deselected_clock_port core_clk
+source [file join $here ribble_flp.clock_mux.sdc]
+
+# Time the ring ports on ring_clk and the idle scan ports like the queue ports
+set ring_port_clock ring_clk
+set scan_port_delay 500
+source [file join $here ribble_flp.ports.sdc]
+
+# Bound the ring and core crossing
+source [file join $here ribble_flp.crossings.sdc]

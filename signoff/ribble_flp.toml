@@ -1,0 +1,164 @@
+# Ribble-FLP sign-off
+
+include = "signoff/ribble_flp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ribble_flp/synth.v"
+def = "build/ribble_flp/final.def"
+gds = "build/ribble_flp/final.gds"
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ribble_flp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ribble_flp.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/ribble_flp.bist.sdc"]
+
+# Drivers and loads at every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Memory test pins, on core_clk beside the queue ports
+[[timing.port]]
+name = "bist_start"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "bist_done"
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "bist_fail"
+output_ns = [0.0, 0.5]
+
+# Scan chain ends, idle in func and bist
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Functional ports while shifting, with the ring ports on core_clk
+[[timing.port]]
+name = "beat_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "q*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+
+# SRAM macros with the project's own models
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/flp_sram_fault_pkg.sv", "macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/flp_sram_fault_pkg.sv", "macros/fakeram7_64x256.sv"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func", "bist"]
+reason = "outside pins, asserted asynchronously and released through flp_reset_sync in u_core_reset and u_ring_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both resets high while it shifts; the asynchronous synchronizer stages have no scan flop in the kit and stay off the chains"
+
+# Register ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_toggle*"]
+to = ["u_config.u_request_sync.stage1*"]
+modes = ["func", "bist"]
+reason = "request toggle from the ring node, taken by flp_sync in u_config"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.answer_toggle*"]
+to = ["u_ring_node.u_answer_sync.stage1*"]
+modes = ["func", "bist"]
+reason = "answer toggle from the core, taken by flp_sync in u_ring_node"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.stored_*", "u_ring_node.retracted*"]
+modes = ["func", "bist"]
+reason = "request word, held from the toggle's change until the answer; u_config captures it through a clock gate that its synchronized request toggle opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.answer_word*"]
+modes = ["func", "bist"]
+reason = "answer word, loaded with the answer toggle and held until the next access; u_ring_node takes it only once its synchronized answer toggle has changed"
+
+# Lockup latch on the last chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch between the last core flop and the ring domain on the last scan chain; it holds the core flop's data for half a shift cycle"
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after placement; scan_en drives their SE pins and the clock gates' SE pins"
+
+# Power at full load in functional mode. Each rail's bumps stand 50 um
+# apart, VDD in rows at y = 25 + 50j and VSS in rows between them, each fed
+# at one point on the nearest M9 strap of its net.
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9", 28.96, 25.0], ["M9", 72.16, 25.0], ["M9", 126.16, 25.0], ["M9", 180.16, 25.0], ["M9", 223.36, 25.0], ["M9", 277.36, 25.0],
+  ["M9", 28.96, 75.0], ["M9", 72.16, 75.0], ["M9", 126.16, 75.0], ["M9", 180.16, 75.0], ["M9", 223.36, 75.0], ["M9", 277.36, 75.0],
+  ["M9", 28.96, 125.0], ["M9", 72.16, 125.0], ["M9", 126.16, 125.0], ["M9", 180.16, 125.0], ["M9", 223.36, 125.0], ["M9", 277.36, 125.0],
+  ["M9", 28.96, 175.0], ["M9", 72.16, 175.0], ["M9", 126.16, 175.0], ["M9", 180.16, 175.0], ["M9", 223.36, 175.0], ["M9", 277.36, 175.0],
+]
+sources.VSS = [
+  ["M9", 25.76, 50.0], ["M9", 79.76, 50.0], ["M9", 122.96, 50.0], ["M9", 176.96, 50.0], ["M9", 220.16, 50.0], ["M9", 274.16, 50.0],
+  ["M9", 25.76, 100.0], ["M9", 79.76, 100.0], ["M9", 122.96, 100.0], ["M9", 176.96, 100.0], ["M9", 220.16, 100.0], ["M9", 274.16, 100.0],
+  ["M9", 25.76, 150.0], ["M9", 79.76, 150.0], ["M9", 122.96, 150.0], ["M9", 176.96, 150.0], ["M9", 220.16, 150.0], ["M9", 274.16, 150.0],
+  ["M9", 25.76, 200.0], ["M9", 79.76, 200.0], ["M9", 122.96, 200.0], ["M9", 176.96, 200.0], ["M9", 220.16, 200.0], ["M9", 274.16, 200.0],
+]
