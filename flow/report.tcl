@@ -45,6 +45,18 @@ proc report_stage {stage {drc_report ""}} {
   puts $summary "setup total negative slack [format %.1f [sta::total_negative_slack -max]] ps"
   puts $summary "hold worst slack [format %.1f [sta::worst_slack -min]] ps"
   puts $summary "hold total negative slack [format %.1f [sta::total_negative_slack -min]] ps"
+  foreach corner $::timing_corners {
+    foreach {delay check} {max setup min hold} {
+      set worst ""
+      foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      puts $summary [format "%s worst slack at %s %.1f ps" $check $corner $worst]
+    }
+  }
   set arrivals [clock_arrivals]
   if {[dict size $arrivals] > 0} {
     set times [lsort -real [dict values $arrivals]]

@@ -58,16 +58,16 @@ workload run.
 Result
 ------
 
-========================= ============ ============
-Figure                    p1           p2
-========================= ============ ============
-Cells after synthesis     85,274       84,055
-Core                      282.5 x 218.2 282.1 x 218.2
-Utilization, start/placed 47.7 / 53.6% 47.6 / 53.1%
-Setup WNS at SS           -86.72 ps    +55.54 ps
-Setup TNS at SS           -332.5 ns    0
-Hold WNS, ideal clocks    -6.45 ps     -6.45 ps
-========================= ============ ============
+========================== ============== ==============
+Figure                     p1             p2
+========================== ============== ==============
+Cells after synthesis      85,274         84,055
+Core (um)                  282.5 x 218.2  282.1 x 218.2
+Utilization, start/placed  47.7 / 53.6%   47.6 / 53.1%
+Setup WNS at SS            -86.72 ps      +55.54 ps
+Setup TNS at SS            -332.5 ns      0
+Hold WNS, ideal clocks     -6.45 ps       -6.45 ps
+========================== ============== ==============
 
 The hold misses of p2 are ``beat_data`` inputs with a minimum input delay
 of 0 and ideal clocks. Hold is repaired after the clock tree is built.

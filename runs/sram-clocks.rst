@@ -66,7 +66,26 @@ g2    global routes  278.9 ps      340.7 ps      61.8 ps     +86.1 ps
 ===== ============== ============= ============= =========== =========
 
 The spread is read at the slow corner with the late derate, from the
-flow's own report. The latest register arrival stays within 11 ps of the
-350 ps limit, and detailed routing can move it. The ring_clk tree and the
-ring node's flops are reported apart, since they take core_clk only while
-shifting.
+flow's own report. Global routing puts every clock arrival 15 to 35 ps
+later than extraction does. On the routed layout of f2 the project's clock
+script reads core_clk arrivals of 279.1 to 333.0 ps (54.0 ps) over the
+registers and SRAM clock pins, and ring_clk arrivals of 140.5 to 169.6 ps.
+On f4 it reads 265.7 to 315.3 ps (49.6 ps) and 144.3 to 173.8 ps, all
+within the limits (see routing). The ring node's flops take core_clk
+only while shifting, so they are measured on ring_clk.
+
+Tree structure
+--------------
+
+The tree builder balances gated and free branches itself. On the final
+layout of f1 the 597 clock gates sit 4 to 8 buffers below the southwest
+pin (389 of them at 6), with one to three buffer levels between each gate
+and its flops. The clock path of a metadata flop of q3, for example, runs
+through four ``BUFx24`` and two ``BUFx12f`` to its gate and one
+``BUFx12f`` after it. Every flop is 7 to 9 cells from the pin,
+gates counted. The gates therefore do not sit directly under the taps of
+a trunk, as the specification plans, and no always-enabled gate or delay
+cell stands in front of the free flops. A trunk of the plan's kind was not
+tried, because this tree met the insertion and skew limits with the SRAM
+clocks on it.
+

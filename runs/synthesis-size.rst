@@ -20,8 +20,10 @@ BUILD_DIR=build/flow/w24``. The window changes only the crossbar and the window 
 stages (192 flops for eight bytes), and eight bytes saved 710 cells, about 89
 cells a byte against the 350 that the specification estimated. At that rate
 the count at 48 would be about 1,400 higher. No legal value comes near 50,000, so ``WINDOW``
-stays at 32 and the planned size is corrected to the synthesized count of
-84,055 cells. The difference from the plan lies in the flops: 31,118
+stays at 32 and the planned size is corrected to the synthesized count.
+That was 84,055 cells in p2, and 85,140 in f4, whose RTL (commit c16b464)
+adds a reset synchronizer to the ring node and whose flow constraints let
+synthesis time the memory test paths too. The difference from the plan lies in the flops: 31,118
 against the 22,000 planned, and most of them are the queues' metadata and
 read-ahead buffers, which the RTL keeps in flops.
 

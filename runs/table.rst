@@ -1,0 +1,44 @@
+Runs
+====
+
+Every run was made on 2026-12-20 with eight threads and the slow (SS) and
+fast (FF) corners of the kit. Runs p1 to f2 used the RTL of commit 8eedbad
+with the queue change of f3863e3 from p2 on, and f3 and f4 the RTL of
+commit c16b464, whose ring node adds a synchronizer of the core reset. Setup figures are at SS and hold figures at FF. Before the clock
+tree the clocks are ideal. Overflow counts the gcell edges that the final
+global route left over the capacity held back for the detailed router; no
+edge was over its tracks in any run. Area is the placed area with macros
+and taps. Cells counts the synthesized netlist, and for f1, f2 and f4 also the
+final netlist without taps and fill. A dash marks a figure that the stage does
+not give.
+
+===== =================== ========== ========== ========= ======== ===== ========== ================ ==============
+Run   Stage reached       Setup WNS  Setup TNS  Hold WNS  Overflow DRC   Area (um2) Cells            Record
+===== =================== ========== ========== ========= ======== ===== ========== ================ ==============
+p1    placement           -86.72 ps  -332.5 ns  -6.45 ps  \-       \-    53.6%      85,274           placement-timing
+p2    placement           +55.54 ps  0          -6.45 ps  \-       \-    53.1%      84,055           placement-timing
+w24   synthesis           \-         \-         \-        \-       \-    \-         83,345           synthesis-size
+c1    tree, stopped       \-         \-         \-        \-       \-    \-         84,055           sram-clocks
+c2    tree and repair     +67.0 ps   0          +9.7 ps   \-       \-    33,865     84,055           sram-clocks
+c3    tree, stopped       \-         \-         \-        \-       \-    \-         84,055           sram-clocks
+c4    tree, stopped       \-         \-         \-        \-       \-    \-         84,055           sram-clocks
+c5    tree and repair     +40.0 ps   0          +10.0 ps  \-       \-    34,015     84,055           sram-clocks
+g1    global route        +87.2 ps   0          +10.2 ps  29       \-    34,364     84,055           sram-clocks
+g2    global route        +86.1 ps   0          +10.2 ps  14       \-    34,370     84,055           sram-clocks
+r1    detailed route      +110.2 ps  0          +10.2 ps  19       0     34,655     84,055           routing
+f1    final               +53.3 ps   0          +11.3 ps  40       0     34,512     84,055 / 111,702 routing
+f2    final               +53.3 ps   0          +11.3 ps  40       0     34,512     84,055 / 111,702 routing
+f3    final               +103.9 ps  0          +11.8 ps  9        0     34,643     85,140           test-modes
+f4    final               +74.9 ps   0          +12.2 ps  4        0     34,653     85,140 / 114,894 test-modes
+===== =================== ========== ========== ========= ======== ===== ========== ================ ==============
+
+Runs p1 and p2 give utilization after detailed placement in place of the
+area. Run c6 repeated c5 with the SRAM clock hookup moved into its own
+file, with the same figures, and fed g2. Run r1 started from synthesis
+again after the other constraint files changed, and f1 after
+``constraints/ribble_flp.ports.sdc`` gained a limit of 80 ps on output
+slew. Run f2 repeated f1 from the clock tree on with more lines in the
+stage reports and gave the same figures. Runs f3 and f4 started from
+synthesis again with the flow constraints that time the memory test paths
+and the ring inputs' hold as in shift. The results of f4 stand in
+``build/ribble_flp``.
