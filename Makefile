@@ -117,7 +117,7 @@ $(call forget_missing,groute,$(RESULTS_DIR)/6_groute.odb)
 $(call forget_missing,route,$(RESULTS_DIR)/7_route.odb)
 $(call forget_missing,final,$(RESULTS_DIR)/final.gds)
 
-.PHONY: synth floorplan pdn place cts groute route final signoff check_floorplan test_checks test_count_cells test_check_floorplan clean_build
+.PHONY: synth floorplan pdn place cts groute route final signoff check_floorplan test_checks test_count_cells test_check_floorplan test_clock_mux clean_build
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -188,17 +188,43 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 	$(OPENROAD) -no_init -no_splash -exit flow/route_picture.tcl 2>&1 | tee $(LOG_DIR)/route_picture.log
 	touch $@
 
-# Build every level to GDS and run the sign-off. It takes long and much
-# memory: run one at a time.
+# Build every level to GDS, run the project's checks and the sign-off, and
+# record its figures. It takes long and much memory: run one at a time.
 signoff: $(FINAL_STAMP)
-	$(SIGNOFF) run signoff/$(DESIGN).toml 2>&1 | tee $(LOG_DIR)/signoff.log
+	$(MAKE) -k checks check_floorplan 2>&1 | tee $(LOG_DIR)/checks.log
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j 4 --record 2>&1 | tee $(LOG_DIR)/signoff.log
+
+# Continuous integration, in about 25 minutes: the sign-off's checks of the
+# sources beside the flow through placement, then the floorplan check, the
+# checks' own tests, equivalence of the placed netlist and the early
+# sign-off on the placed DEF
+.PHONY: ci ci_function ci_layout
+ci:
+	$(MAKE) -j 2 ci_function ci_layout
+
+ci_function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 \
+	  --out build/signoff/ci_function
+
+ci_layout: $(PLACE_STAMP)
+	$(MAKE) check_floorplan test_checks check_equivalence_place
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/4_place.def -j 4 \
+	  --out build/signoff/ci_early
 
 # Floorplan and scan targets of the placed design
 check_floorplan: $(PLACE_STAMP)
 	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
 # See the checks fail on inputs that break their rules
-test_checks: test_count_cells test_check_floorplan
+test_checks: test_count_cells test_check_floorplan test_clock_mux
+
+# The constraints' search for the test clock mux, on a netlist with the mux
+# and on one without it
+test_clock_mux:
+	CLOCK_MUX_CASE=tests/cases/clock_mux_good.v $(OPENROAD) -no_init -no_splash -exit \
+	  tests/cases/clock_mux_case.tcl
+	! CLOCK_MUX_CASE=tests/cases/clock_mux_bad.v $(OPENROAD) -no_init -no_splash -exit \
+	  tests/cases/clock_mux_case.tcl
 
 test_count_cells:
 	! tclsh scripts/count_cells.tcl tests/cases/count_cells_bad.v $(SLVT_LIMIT)
@@ -210,3 +236,6 @@ test_check_floorplan: $(PLACE_STAMP)
 
 clean_build:
 	rm -rf $$(readlink -m $(BUILD_DIR))
+
+# The project's checks of netlists and layouts
+include checks.mk

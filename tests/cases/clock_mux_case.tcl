@@ -1,6 +1,6 @@
 # Test clock mux search on a small netlist
 
-set platform_dir /opt/orfs/flow/platforms/asap7
+set platform_dir $::env(PLATFORM_DIR)
 set netlist $::env(CLOCK_MUX_CASE)
 
 # Read the kit's RVT views
