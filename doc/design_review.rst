@@ -6,7 +6,7 @@ the Ribble-FLP specification (specification.rst), with its fix and the run
 that covers it. R1 to R12 were found in the first version of the design. S1 to
 S6 are further cases in the queues, the descriptors and the resets. A
 testbench run is named by its plusarg (``+test=NAME``). The status column
-gives the result of the covering run.
+gives the result of the covering run, with the commit or run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ gives the result of the covering run.
      - Three read-ahead entries, read data load an empty output register
        directly, and a read is issued while there is room for it.
      - workload
-     - not yet run
+     - pass, 12 runs at commit c16b464
    * - R2
      - Lanes 0 and 2 to q0 on even beats. With entries fixed to lane halves,
        q0 writes both banks on every even beat, reads nothing, and pops one
@@ -36,7 +36,7 @@ gives the result of the covering run.
      - The steer stage packs a queue's messages of one beat into entries in
        slot order, so two messages share one bank write.
      - workload
-     - not yet run
+     - pass, 12 runs at commit c16b464
    * - R3
      - An empty q0 gets entries in both banks on every beat. Writes win, so
        its first message waits for a free bank and reaches the port at edge
@@ -45,7 +45,7 @@ gives the result of the covering run.
      - An entry for an empty queue bypasses the bank into the read-ahead
        buffer and reaches the port at edge 8.
      - workload
-     - not yet run
+     - pass (latency 8 cycles), 12 runs at commit c16b464
    * - R4
      - A core reset after an odd number of accesses clears the core's
        toggles. The next request's toggle then already matches the
@@ -56,7 +56,7 @@ gives the result of the covering run.
        from the synchronized request on leaving reset, and a ring reset
        discards the answer of an access in flight.
      - core_reset, ring_reset
-     - not yet run
+     - pass, 12 runs at commit c16b464
    * - R5
      - At full load every descriptor macro is read in every cycle, so a
        descriptor write never gets a free cycle and the ring node never
@@ -66,7 +66,7 @@ gives the result of the covering run.
        busy and software retries. Descriptor accesses complete between
        flits.
      - tables
-     - not yet run
+     - pass, 12 runs at commit c16b464
    * - R6
      - A descriptor write on an idle link enables a macro with no valid beat,
        pop or memory test access, which the requirements' list forbids.
@@ -74,7 +74,7 @@ gives the result of the covering run.
      - A ring access to a descriptor table is the fourth cause, stated in
        the specification and the README.
      - SRAM enable assertion in every run
-     - not yet run
+     - pass, 12 runs at commit c16b464
    * - R7
      - With a header shift of 4, a slot-3 message on the fourth beat takes
        bytes 256 to 259 from the next flit or from stale data, so the same
@@ -83,7 +83,7 @@ gives the result of the covering run.
      - Window bytes past the end of the flit are forced to zero, and a
        descriptor that reaches past the flit is a descriptor error.
      - errors
-     - not yet run
+     - pass, 12 runs at commit c16b464
    * - R8
      - An enabled match entry behind a closed clock gate survives a core
        reset. A reset asserted mid-cycle with a transfer pending still hands
@@ -92,7 +92,7 @@ gives the result of the covering run.
      - Clock gates open during reset, and ``qN_valid`` and
        ``ring_out_valid`` are masked from the assertion of the reset.
      - core_reset, ring_reset
-     - not yet run
+     - pass, 12 runs at commit c16b464
    * - R9
      - The queues alone need about 37,000 cells, so the block is near 66,000
        at W = 32. ``WINDOW`` moves only about 3,000 cells between 32 and 24
@@ -102,7 +102,7 @@ gives the result of the covering run.
        synthesis count and the planned size is corrected to that count. A
        descriptor beyond the window is an error.
      - first synthesis record in runs/, errors
-     - not yet run
+     - done, 84,055 cells at W = 32 and 83,345 at W = 24 (runs p2 and w24)
    * - R10
      - A register behind a first-level gate and two buffers is clocked about
        113 ps below the tap at the slow corner, and an ungated valid bit
@@ -111,7 +111,7 @@ gives the result of the covering run.
      - Ungated groups get the same depth through an always-enabled gate or
        a matching delay cell.
      - clock skew script on routed runs (none routed yet)
-     - not yet run
+     - pass, skew 54.0 ps on the routed run f2
    * - R11
      - A descriptor write needs at least 77 bits in one ring word, and a
        64-bit read answer has no bit to mark it, so another node can take it
@@ -120,7 +120,7 @@ gives the result of the covering run.
      - A ring word holds a type bit, hop count, opcode, address and 32 data
        bits, and wide entries go through a staging register.
      - tables
-     - not yet run
+     - pass, 12 runs at commit c16b464
    * - R12
      - A March sweep over 128 addresses aliases bank address 64 onto 0 and
        fails good banks. A sweep over 64 leaves half of each descriptor
@@ -129,7 +129,7 @@ gives the result of the covering run.
      - Sweep 128 addresses, and the bank wrappers neither enable nor
        compare while address bit 6 is set.
      - bist, bist_fault, bist on the final netlist
-     - not yet run
+     - pass, 12 runs at commit c16b464, and the memory test on the final netlist of f2
    * - S1
      - Full load that alternates two messages and none for a queue writes
        every second cycle on alternating banks. With writes winning, the
@@ -138,7 +138,7 @@ gives the result of the covering run.
      - A read wins over a write to the same bank unless the queue's
        one-entry write register is full.
      - alternate
-     - not yet run
+     - pass, 12 runs at commit c16b464
    * - S2
      - A slot whose format packs several protocol messages cannot send each
        of them to its own queue, as the requirements ask.
@@ -147,7 +147,7 @@ gives the result of the covering run.
        is delivered as one message whose action code names the group. This
        is listed as an open deviation.
      - random (the reference model delivers a packed slot as one message)
-     - not yet run
+     - open deviation
    * - S3
      - A reset asserted just before a clock edge reaches the descriptor
        macros' enable and write pins within the cycle and can corrupt the
@@ -156,7 +156,7 @@ gives the result of the covering run.
      - Two further flops make the logic's reset synchronous at both edges.
        The asynchronous reset masks only the output valids.
      - core_reset, ring_reset
-     - not yet run
+     - pass in RTL simulation; the timing of the reset path is judged by sign-off
    * - S4
      - The ring node's answer is ready in a cycle in which another word
        passes the node. The node has one output for two words, so one of
@@ -165,7 +165,7 @@ gives the result of the covering run.
      - A one-word insertion buffer holds the passing word, and a second
        request during an access is answered busy.
      - tables
-     - not yet run
+     - pass, 12 runs at commit c16b464
    * - S5
      - A core reset of a few cycles arrives while a table write is pending.
        The write never runs, yet the ring node reports it done.
@@ -173,7 +173,7 @@ gives the result of the covering run.
      - The core answers error for every request that it sees during its
        reset.
      - core_reset
-     - not yet run
+     - pass, 12 runs at commit c16b464
    * - S6
      - After a core reset alone, the messages that were queued or in flight
        are lost with their credits, and the link partner's credit count
@@ -182,4 +182,4 @@ gives the result of the covering run.
      - Fixed in the interface. The link restores every queue's 128 credits
        after a core reset.
      - core_reset
-     - not yet run
+     - pass, 12 runs at commit c16b464

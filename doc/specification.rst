@@ -15,7 +15,7 @@ behaviour is held in tables that software loads over the register ring, so a
 new protocol needs no respin.
 
 The block is built flat in ASAP7 as one sign-off level, ``ribble_flp``, with
-twelve SRAM macros and an estimated 50,000 to 66,000 standard cells. A flat
+twelve SRAM macros and about 85,000 standard cells after synthesis. A flat
 level lets one placement see the whole data flow from the west edge to the
 east edge. The ports, the registers and the behaviour that you verify against
 are given in the Ribble-FLP interface (interface.rst). This document describes
@@ -127,6 +127,13 @@ the interface and the PARAMS register follow it. If that count is still far
 from 50,000, the planned size is corrected to the synthesized count. No logic
 is added or removed to reach a number.
 
+Synthesis gave 84,055 cells at W = 32 and 83,345 at W = 24 (runs p2 and w24),
+so no legal window comes near 50,000. ``WINDOW`` stays at 32, and the planned
+size is corrected to the synthesized count, 85,140 cells at the frozen RTL
+(run f4), of which 31,120 are flops. The estimate above missed mainly the
+flops: the queues' metadata, output and read-ahead registers and the
+crossbar's lane registers.
+
 Note that a smaller window narrows the descriptors that the block accepts,
 because the offset plus the length must not exceed W. At W = 24 a 16-byte
 message must start at window byte 8 or earlier.
@@ -184,7 +191,10 @@ after each toggle and for as long as the request is pending. The core
 captures the word within four core cycles of the toggle change, well inside
 that hold. The answer word is stable before the acknowledge toggle changes.
 Every synchronizer is listed for the crossing check, including the one that
-carries the core's reset state to the ring node.
+carries the core's reset state to the ring node. While the core is in reset it
+executes nothing, so the ring node then clears its request toggle during its
+own reset. This also gives the toggle and the core's acknowledge known values
+after power-up, when both resets are asserted together.
 
 Each reset pin feeds a reset synchronizer of four flops. The first two are
 asserted asynchronously and released on the clock, and their output masks
@@ -242,18 +252,20 @@ Scan and clock gating
 ---------------------
 
 Every flop is on one of 16 scan chains, balanced to within one flop, except
-the first stages of the synchronizers, which are listed. With about 22,000
-flops, a chain is about 1,400 flops long and takes 14 us to load at the
-100 MHz shift clock.
+the first stages of the synchronizers and the asynchronously reset stages of
+the reset synchronizers, which are listed in runs/ (scan chains). The plan
+counted about 22,000 flops; synthesis gives 31,120, so a chain holds 1,944 or
+1,945 flops and takes 19.5 us to load at the 100 MHz shift clock. The flops of
+the ring clock domain end the last chain behind a lockup latch.
 
 Clock gates (ICG cells, with their test enable on ``scan_en``) sit on every
 pipeline stage, every metadata entry, every table entry and the read-ahead
-buffers. The target of 92% gated flops allows about 1,760 ungated flops out of
-22,000. Only small control state is left ungated (stage valids, pointers,
-counters and state machines), and the metadata arrays alone put about 16,900
-flops behind gates. The gates sit at the first level of the clock tree, so an
-idle block stops its clock near the root. The idle and quarter-load power
-budgets rely on this.
+buffers. The target of 92% gated flops allows about 2,490 ungated flops out of
+31,120. Only small control state is left ungated (stage valids, pointers,
+counters and state machines), and 98.8% of the flops are gated. The plan puts
+the gates at the first level of the clock tree, so that an idle block stops
+its clock near the root. The tree builder places them 4 to 8 buffers below
+the clock pin instead (see Clock tree).
 
 Floorplan
 ---------
@@ -302,7 +314,8 @@ tracks.
 Power grid
 ----------
 
-Signals route on M1 to M7. M8 and M9 carry only power, as a mesh over the
+Signal wires use M2 to M7, and M1 carries only the cells' own pins, so
+signals stay within M1 to M7. M8 and M9 carry only power, as a mesh over the
 whole block that steps down through M7 to straps on M5 and M6 and to the M1
 and M2 rails, and reaches each macro's M4 supply pins. The supply enters from
 bumps at a 50 um pitch, about 24 sites over the block, which the sign-off
@@ -319,16 +332,25 @@ drop is expected over the crossbar, which has the highest toggle density.
 Clock tree
 ----------
 
-``core_clk`` enters at the southwest corner. A trunk of large buffers on M6
-and M7, with double width and spacing, runs to the middle of the strip, and
-the tree below its taps is built with the clock wire model on M5. The clock
-gates sit at the first level under the taps. A gated branch is about 80 ps
-deeper than a plain leaf buffer at the slow corner, so the ungated groups get
-the same depth through an always-enabled gate or a matching delay cell. The
-SRAM clock pins hang on the register tree. Insertion delay must stay within
-350 ps and skew within 80 ps at the slow corner, measured by the project's own
-script over every register and macro clock pin. ``ring_clk`` gets a small tree
-at the northwest.
+``core_clk`` enters at the southwest corner. The plan is a trunk of large
+buffers on M6 and M7 to the middle of the strip, with the clock gates at the
+first level under its taps and the ungated groups brought to the same depth
+through an always-enabled gate or a matching delay cell (review R10).
+Insertion delay must stay within 350 ps and skew within 80 ps at the slow
+corner, measured by the project's own script over every register and macro
+clock pin.
+
+The flow builds the tree with the router's tree builder, with the clock wire
+model on M5, and without a trunk of its own. The twelve SRAM clock pins are
+taken off the clock before the tree is built and hung on the register tree
+afterwards, each through a buffer beside a tree driver, aimed 30 ps before the
+mean register arrival so that the SRAM inputs gain hold time. The builder puts
+the clock gates 4 to 8 buffers below the clock pin, mostly 6, and balances
+the gated and ungated branches itself. On the routed layout of run f4 the
+insertion delay is 315.3 ps and the skew 49.6 ps, within both limits, but the
+gates are not at the first level, so idle power is higher than the plan
+assumes. This is an open item. ``ring_clk`` gets a small tree of its own
+(173.8 ps insertion, 29.5 ps skew in f4).
 
 Timing budget
 -------------
@@ -384,9 +406,13 @@ The requirements allow an SRAM to be enabled only in a cycle with a valid
 beat, a pop or a memory test access. This design adds a fourth cause, a ring
 access to a descriptor table, because the descriptor tables can only be loaded
 by writing them. The read-ahead read of an entry that is present counts as
-part of the pop that will take it. The testbench asserts the rule with all
-four causes on every macro in every cycle of every run, and the README lists
-this reading beside the target.
+part of the pop that will take it. Assertions in the RTL check the rule in
+every cycle of every testbench run: each queue checks its two banks outside
+the memory test and reset, each descriptor table wrapper checks its macro, and
+the top checks that every descriptor lookup serves a beat taken at the pins
+three edges before. The testbench itself cannot see the macro pins, since it
+may not reach inside the design. The README lists this reading beside the
+target.
 
 Slots with several messages
 ---------------------------
@@ -440,21 +466,109 @@ the slow corner (SS, 0.63 V, 100 C), and hold also at the fast corner.
    * - memory test passes in simulation on the final netlist
      - the bist run on the final netlist
 
-Port constraints
-----------------
+Constraints
+-----------
 
-Delays are given at the pins, relative to the clock of each port group.
+The timing constraints lie in ``constraints/``, one file for each sign-off
+mode (``ribble_flp.func.sdc``, ``ribble_flp.shift.sdc``,
+``ribble_flp.bist.sdc``) and one for the flow (``ribble_flp.flow.sdc``).
+Each mode file creates its clocks and sources the common files for the clock
+margins, the test clock mux, the ports and the ring crossing. All values are
+in ps and fF, the units of the kit's Liberty.
 
-================== ========= ======================== =======================
-Ports              Budget    Left inside the block    Driver and load
-================== ========= ======================== =======================
-``beat_*``         400 ps in 570 ps                   see the constraints
-``qN_*``           500 ps in 470 ps                   see the constraints
-                   and out
-``ring_in_*``      4.5 ns in 5.47 ns of the 10 ns     see the constraints
-``ring_out_*``     4.5 ns    5.47 ns of the 10 ns     see the constraints
-                   out
-================== ========= ======================== =======================
+Port budgets
+~~~~~~~~~~~~
+
+A port budget is the part of the cycle that lies outside the block. It is set
+as an input or output delay that counts from the mean clock arrival at the
+block's registers (``at_mean_arrival`` of the sign-off helper), so the clock
+tree's insertion delay is neither given away nor taken twice. What is left
+inside the block is the period less the budget and the 30 ps of setup
+uncertainty.
+
+=================================== ======== ============ ================
+Ports                               Clock    Budget       Left inside
+=================================== ======== ============ ================
+``beat_*``                          core     400 ps in    570 ps
+``qN_*``, ``bist_start``,           core     500 ps       470 ps
+``bist_done``, ``bist_fail``
+``ring_in_*``                       ring     4.5 ns in    5.47 ns
+``ring_out_*``                      ring     4.5 ns out   5.47 ns
+``scan_in``, ``scan_out`` (func,    core     500 ps       470 ps
+bist)
+``scan_in``, ``scan_out`` (shift)   core     4 ns         5.97 ns of 10 ns
+=================================== ======== ============ ================
+
+Every minimum delay is 0, so that each port keeps a hold check against the
+same edge. The memory test pins come from and go to the chiplet's test
+controller on ``core_clk``, so they get the queue ports' budget. In shift
+mode every port is timed on ``core_clk`` at 10 ns, the ring ports included,
+with the budgets of the functional mode. The scan ends get 4 ns there, which
+leaves 40% of the shift period to the chiplet's scan wiring.
+
+Drivers and loads
+~~~~~~~~~~~~~~~~~
+
+The block's neighbours are other blocks of the same die, so each input is
+driven by ``BUFx4_ASAP7_75t_R``, taken as the neighbour's port buffer, and
+each output drives 5 fF, which is the 0.51 fF input of the same buffer plus
+25 um of wire at 0.17 fF/um. The clock inputs get the same driver.
+
+Every output is held to a transition of 80 ps at the slow corner. A BUFx4
+gives about 28 ps into the 5 fF load, and an 80 ps edge makes the neighbour's
+BUFx4 about 20 ps slower than a sharp one, which its 500 ps budget absorbs.
+The limit also keeps the layout from leaving an output port on a weak or
+distant driver.
+
+Margins
+~~~~~~~
+
+Every clock has 30 ps of setup and 8 ps of hold uncertainty. Cells and nets
+are derated by 5% early and late. The SRAM macros have a typical view only,
+so their delays are derated by 10%.
+
+Modes and the test clock mux
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mode holds ``test_mode``, ``scan_en`` and ``bist_mode`` at its values
+by case analysis. The ring node's clock comes from a mux that
+``test_mode`` switches. Synthesis builds it with a consensus term of both
+clocks, so case analysis alone lets both clocks reach the ring node. Each
+mode therefore disables the mux inputs of the clock that it deselects:
+``core_clk`` in func and bist, ``ring_clk`` in shift. The mux is found from
+the clock pin of the ring reset synchronizer, through the tree's buffers, so
+that no name given by synthesis appears in the constraints. ``ring_clk`` is
+also a clock in shift mode, because it may keep running while the tester
+shifts.
+
+Exceptions
+~~~~~~~~~~
+
+The exceptions cover only crossings and asynchronous inputs. Each keeps a
+bound, set by ``set_max_delay -ignore_clock_latency``, and drops the hold
+check.
+
+============================================ ========= ==================================
+Paths                                        Bound     Reason
+============================================ ========= ==================================
+``core_rst_n``, ``ring_rst_n`` to their      1,000 ps  asserted asynchronously and
+reset synchronizers                                    released through two flops
+request toggle and request word, ring node   1,000 ps  the word is held from the toggle
+to core                                                until the answer, and the core
+                                                       samples it after the toggle's
+                                                       synchronizer
+answer toggle and answer word, core to       1,000 ps  the word is loaded with the
+ring node                                              toggle and used after its
+                                                       synchronizer
+scan path into the ring domain (func, bist)  1,000 ps  ``scan_en`` is low, so the ring
+                                                       flops never take it
+ring domain's last flop to ``scan_out``      1,000 ps  the port carries nothing while
+(func, bist)                                           ``scan_en`` is low
+============================================ ========= ==================================
+
+The bounds keep the skew between the toggle and its word well inside the two
+synchronizer cycles that separate them. No mode has a false or multicycle
+path inside one clock.
 
 Flow and sign-off
 -----------------
