@@ -117,7 +117,7 @@ $(call forget_missing,groute,$(RESULTS_DIR)/6_groute.odb)
 $(call forget_missing,route,$(RESULTS_DIR)/7_route.odb)
 $(call forget_missing,final,$(RESULTS_DIR)/final.gds)
 
-.PHONY: synth floorplan pdn place cts groute route final signoff check_floorplan test_checks test_count_cells test_check_floorplan test_clock_mux clean_build
+.PHONY: synth floorplan pdn place cts groute route final signoff check_floorplan test_checks test_count_cells test_check_floorplan test_clock_mux ir_map clean_build
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -193,6 +193,13 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 signoff: $(FINAL_STAMP)
 	$(MAKE) -k checks check_floorplan 2>&1 | tee $(LOG_DIR)/checks.log
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 4 --record 2>&1 | tee $(LOG_DIR)/signoff.log
+
+# Picture of the static IR drop that the last whole sign-off run solved, at
+# the typical corner's 0.7 V, coloured from no drop to the limit
+IR_DIR ?= build/signoff/$(DESIGN)/ir
+ir_map:
+	$(PYTHON_EXE) scripts/ir_map.py --vdd $(IR_DIR)/VDD.voltage.csv --vss $(IR_DIR)/VSS.voltage.csv \
+	  --supply 0.7 --limit-pct 2.4 --scale 1.5 --out doc/ir_map.png
 
 # Continuous integration, in about 25 minutes: the sign-off's checks of the
 # sources beside the flow through placement, then the floorplan check, the
