@@ -11,6 +11,10 @@ global_placement -density $place_density -random_seed $place_seed
 # Stitch the chains
 stitch_scan_chains
 
+# Put a buffer at every signal port, the scan ports included, so that no
+# port meets logic directly. Clock ports get their tree root instead.
+buffer_ports -inputs -outputs
+
 # Place again for timing, with the chains in
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 
