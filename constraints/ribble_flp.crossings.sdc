@@ -23,6 +23,16 @@ set_max_delay 1000 -ignore_clock_latency -from $answer_registers -to [get_clocks
 # Drop hold on the answer, because the word is stable while the ring node uses it
 set_false_path -hold -from $answer_registers -to [get_clocks ring_clk]
 
+# Core reset state into the ring node
+set core_reset_register [get_cells u_core_reset.stage4*]
+
+# Bound it to one core period. The ring node takes it through a two-flop
+# synchronizer and only clears its request toggle with it.
+set_max_delay 1000 -ignore_clock_latency -from $core_reset_register -to [get_clocks ring_clk]
+
+# Drop its hold check, since the synchronizer takes either value
+set_false_path -hold -from $core_reset_register -to [get_clocks ring_clk]
+
 # Scan chain through the ring domain, which the flow stitches after placement
 set ring_scan_inputs [get_pins -of_objects [get_cells {u_ring_node.* u_ring_reset.*}] -filter "name == SI"]
 if {[llength $ring_scan_inputs] > 0} {

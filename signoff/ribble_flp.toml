@@ -121,6 +121,13 @@ modes = ["func", "bist"]
 reason = "answer toggle from the core, taken by flp_sync in u_ring_node"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage4*"]
+to = ["u_ring_node.u_core_reset_sync.stage1*"]
+modes = ["func", "bist"]
+reason = "the core's synchronous reset, taken by flp_sync in u_ring_node, which clears the request toggle while the core is in reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.stored_*", "u_ring_node.retracted*"]
 modes = ["func", "bist"]
