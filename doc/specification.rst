@@ -579,10 +579,18 @@ tools/README.rst tells which tool runs each step. The sign-off configuration
 is ``signoff/ribble_flp.toml``, which includes the locked limits.
 ``make signoff`` rebuilds the block from a clean checkout and runs the
 sign-off command and the project's own scripts. In CI every landing runs the
-sign-off command's lock, design and bench checks and the flow through global
-placement, and the equivalence checker then proves the last netlist of that
-flow equal to the RTL. runs/ keeps the table of runs and a record of each run
-that decided something.
+sign-off command's lock, design, bench, mutants and coverage checks and the
+flow through placement, and the equivalence checker then proves the last
+netlist of that flow equal to the RTL, before the early sign-off on the
+placed DEF. runs/ keeps the table of runs and a record of each run that
+decided something.
+
+The RTL is frozen at commit c16b464. The last change before the freeze came
+from a run: a four-state simulation of the synthesized netlist left
+``ring_out_valid`` unknown at the first ring access, and the ring node now
+clears its request toggle while the core is in reset. After the freeze an
+RTL change needs a reason from a report, a review finding or a failing test,
+written in its commit.
 
 The self-checking testbench ``ribble_flp_tb`` compares the block with the
 reference model. You select a run with ``+test=NAME``.

@@ -30,6 +30,7 @@ f1    final               +53.3 ps   0          +11.3 ps  40       0     34,512 
 f2    final               +53.3 ps   0          +11.3 ps  40       0     34,512     84,055 / 111,702 routing
 f3    final               +103.9 ps  0          +11.8 ps  9        0     34,643     85,140           test-modes
 f4    final               +74.9 ps   0          +12.2 ps  4        0     34,653     85,140 / 114,894 test-modes
+f5    final               +111.3 ps  0          +12.7 ps  22       0     34,566     85,140 / 113,174 signoff
 ===== =================== ========== ========== ========= ======== ===== ========== ================ ==============
 
 Runs p1 and p2 give utilization after detailed placement in place of the
@@ -42,3 +43,8 @@ stage reports and gave the same figures. Runs f3 and f4 started from
 synthesis again with the flow constraints that time the memory test paths
 and the ring inputs' hold as in shift. The results of f4 stand in
 ``build/ribble_flp``.
+
+Run f5 is f4 with a buffer at every signal port (``flow/place.tcl`` at
+commit 4b6b3da), which the sign-off run s2 asked for. Its overflow is the
+last count that the global router printed, with no edge short of tracks.
+The whole sign-off runs s1 to s3 are recorded in ``signoff.rst``.
