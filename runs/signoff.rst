@@ -54,4 +54,47 @@ which gave run f5.
 s3: on f5
 ---------
 
-S3_RESULT
+Run s3 judged f5 (RTL of commit c16b464, flow and constraints of commit
+1c9862a) with ``-j 12``. Every check that reported passed, among them the
+two that failed in s2::
+
+    PASS  crossings    11 of 11 items passed, 577 s
+    PASS  equiv        6 of 6 items passed, 1330 s
+    PASS  lvs          7 of 7 items passed, 1650 s
+    PASS  gatesim      24 of 24 items passed, 1789 s
+    PASS  rtl          6 of 6 items passed, 2293 s
+    PASS  electrical   19 of 19 items passed, 2555 s
+    PASS  slack        63 of 63 items passed, 2601 s
+    PASS  mutants      2 of 2 items passed, 2648 s
+    PASS  power        4 of 4 items passed, 3132 s
+    PASS  drc          3 of 3 items passed, 3406 s
+    PASS  ir           2 of 2 items passed, 3603 s
+
+lock, size, placement, design, bench, structure, grid, coverage, macros,
+parasitics, corners and routing passed as well. The DRC deck ran on 134 of
+the die's 667 windows and left 120,003 markers in 15 rules that stock blocks
+break too, which it does not judge. The worst slack of each mode and corner,
+from the timing reports of the run:
+
+====== ============ ============ ============
+Mode   Corner       Setup        Hold
+====== ============ ============ ============
+func   SS           +115.2 ps    +39.2 ps
+func   TT           +210.2 ps    +23.4 ps
+func   FF           +257.0 ps    +11.7 ps
+shift  SS           +786.9 ps    +39.2 ps
+shift  TT           +858.1 ps    +23.4 ps
+shift  FF           +894.6 ps    +11.7 ps
+bist   SS           +115.2 ps    +39.2 ps
+bist   TT           +210.2 ps    +23.4 ps
+bist   FF           +257.0 ps    +11.7 ps
+====== ============ ============ ============
+
+The static drop was 1.69% on VDD and 2.02% on VSS (11.9 and 14.2 mV of
+0.7 V) against the limit of 2.4%, drawn in ``doc/ir_map.png``.
+
+When this record was written, 90 minutes into the run, the remaining checks
+(clocks, sdc, constrained, exceptions, goals and record) were still waiting
+on the constraint audits of the three modes at the slow corner, so s3 had
+given no verdict and ``runs/signoff.csv`` had not been written. Its
+report folder is ``build/signoff/ribble_flp``.
