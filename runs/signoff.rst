@@ -93,8 +93,13 @@ bist   FF           +257.0 ps    +11.7 ps
 The static drop was 1.69% on VDD and 2.02% on VSS (11.9 and 14.2 mV of
 0.7 V) against the limit of 2.4%, drawn in ``doc/ir_map.png``.
 
-When this record was written, 90 minutes into the run, the remaining checks
-(clocks, sdc, constrained, exceptions, goals and record) were still waiting
-on the constraint audits of the three modes at the slow corner, so s3 had
-given no verdict and ``runs/signoff.csv`` had not been written. Its
-report folder is ``build/signoff/ribble_flp``.
+The constraint audits ended after 101 minutes, and the last checks passed::
+
+    PASS  exceptions   3 of 3 items passed, 6060 s
+    PASS  constrained  26 of 26 items passed, 6063 s
+    PASS  clocks       21 of 21 items passed, 6063 s
+    PASS  sdc          30 of 30 items passed, 6066 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS ribble_flp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run wrote its figures to ``runs/signoff.csv`` (``--record``).
