@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the planned 50,000 cells
+# Planned size after synthesis, corrected from about 50,000 to the
+# synthesized count with several messages per slot
 cells = 100000
 
 [limits]
