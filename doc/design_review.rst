@@ -3,10 +3,12 @@ Ribble-FLP design review
 
 Each row is a fault shown by working a concrete case through the design of
 the Ribble-FLP specification (specification.rst), with its fix and the run
-that covers it. R1 to R12 were found in the first version of the design. S1 to
-S6 are further cases in the queues, the descriptors and the resets. A
-testbench run is named by its plusarg (``+test=NAME``). The status column
-gives the result of the covering run, with the commit or run that gave it.
+that covers it. R1 to R12 were found in the first version of the design. S1
+and S3 to S6 are further cases in the queues and the resets. S2, a case in
+the descriptors, is listed with the change that fixes it, under Review of
+the several-messages change. A testbench run is named by its plusarg
+(``+test=NAME``). The status column gives the result of the covering run,
+with the commit or run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -139,15 +141,6 @@ gives the result of the covering run, with the commit or run that gave it.
        one-entry write register is full.
      - alternate
      - pass, 12 runs at commit c16b464
-   * - S2
-     - A slot whose format packs several protocol messages cannot send each
-       of them to its own queue, as the requirements ask.
-     - medium
-     - None. A descriptor describes one message per slot, and a packed slot
-       is delivered as one message whose action code names the group. This
-       is listed as an open deviation.
-     - random (the reference model delivers a packed slot as one message)
-     - open deviation
    * - S3
      - A reset asserted just before a clock edge reaches the descriptor
        macros' enable and write pins within the cycle and can corrupt the
@@ -183,3 +176,78 @@ gives the result of the covering run, with the commit or run that gave it.
        after a core reset.
      - core_reset
      - pass, 12 runs at commit c16b464
+
+Review of the several-messages change
+-------------------------------------
+
+The change to several messages per slot fixes S2. It was reviewed in the
+same way, from the requirements and the changed design, and A1 to A3 are the
+faults found, each with the fix that the specification now holds. The same
+review found no fault in the descriptor layout (three 21-bit fields and the
+span bit fill 64 bits), in 128 records of 26 bits a queue, in twelve record
+writes a cycle into 16 interleaved record banks, in 128 entries holding the
+lanes of 128 records, in the 8-bit flit offset, or in full load at four
+messages a beat against four pops a cycle. Findings of a further review of
+the changed specification are added to the end of this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 27 15 10
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - S2
+     - A slot whose format packs several protocol messages is delivered as
+       one message whose action code names the group, so the messages cannot
+       each reach their own queue with their own action code, offset and
+       length, as the requirements ask.
+     - medium
+     - A descriptor holds three message fields and a span bit. Each field in
+       use gives its own message, carried in the slot's one lane and kept as
+       a record in its queue.
+     - random run and the multi-message cases of the tables run
+     - not yet run
+   * - A1
+     - A queue with a stalled consumer holds 127 messages, and a beat brings
+       it one message in lane 0 and one in lane 2. If both lanes are packed
+       into one entry before the drop is decided, the second record is
+       dropped and its lane is stored without a record. Every later message
+       of that queue then leaves with the bytes of the lane before it, until
+       a core reset.
+     - medium
+     - Drops are decided for each message in the steer stage, against a
+       count that includes the write stage and counts pops a cycle late.
+       Only lanes with a kept record are packed, and the last-in-lane mark
+       goes on the last kept record of each lane.
+     - overflow, with a partly dropped beat and a check of every message
+       after it
+     - not yet run
+   * - A2
+     - The change was first planned at about 15,000 added cells, but the
+       record write networks (about 3,500 cells a queue) and the output
+       shifters (about 700 a queue) already exceed that, and the record
+       pipeline registers add about 1,500 flops. The block is near 100,000
+       cells, about 61% utilization in the 280 by 215 um outline against the
+       48% that the wire-bound crossbar needs.
+     - medium
+     - The planned size is about 100,000 cells after synthesis. The outline,
+       macro rows, pin channels and pin spacing are derived again from the
+       synthesized area of the changed RTL at 48% utilization.
+     - synthesis size record in runs/ for the changed RTL, and the floorplan
+       check of its first placement
+     - not yet run
+   * - A3
+     - A descriptor with span set in slot 3 of a flit's fourth beat reaches
+       past the flit, counts an error and still spans. Without a rule that a
+       span ends with its flit, slot 0 of the next flit, which is correct,
+       is ignored and its message is lost.
+     - low
+     - The span of slot 3 carries only to the next beat of the same flit,
+       and slot 3 of a fourth beat spans nothing.
+     - errors, with such a descriptor followed at once by a flit whose slot
+       0 holds a message
+     - not yet run

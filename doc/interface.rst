@@ -2,10 +2,11 @@ Ribble-FLP interface
 ====================
 
 Ribble-FLP takes one 64-byte beat per ``core_clk`` cycle from the link
-adapter, cuts up to four messages out of each beat and delivers them on four
-queue ports. Software loads the parsing tables over the register ring on
-``ring_clk``. This document gives what is seen at the ports and through the
-registers, fully enough to verify the block from. The parameter ``WINDOW``
+adapter, cuts up to three messages out of each of the beat's four 16-byte
+slots and delivers them on four queue ports. Software loads the parsing
+tables over the register ring on ``ring_clk``. This document gives what is
+seen at the ports and through the registers, fully enough to verify the
+block from. The parameter ``WINDOW``
 (written W below) is the crossbar window in bytes. The built design uses the
 value in the table of parameters.
 
@@ -15,7 +16,7 @@ Parameters
 ======== ======= ===========================================================
 Name     Value   Meaning
 ======== ======= ===========================================================
-WINDOW   32      window of one slot's message, in bytes (legal 24 to 48)
+WINDOW   32      window of one slot's messages, in bytes (legal 24 to 48)
 ======== ======= ===========================================================
 
 Ports
@@ -61,9 +62,8 @@ Flits and beats
 A flit is 256 bytes and arrives as four beats in consecutive cycles, with
 ``beat_first`` high on the first. Flit byte f is byte f mod 64 of beat
 f div 64. Idle cycles (``beat_valid`` low) fall between flits only. The port
-has no ready, because the link partner holds 128 credits for each queue, spends one
-for each message that it sends to that queue and gets one back for each
-transfer on that queue's port.
+has no ready, because the link partner's credits keep every queue from
+overflowing (see Capacity, credits and overflow).
 
 Framing
 ~~~~~~~
@@ -114,43 +114,75 @@ slot k is entry ``{profile, format}`` (7 bits) of descriptor table k.
 Descriptors
 ~~~~~~~~~~~
 
-A descriptor is one 64-bit word.
+A descriptor is one 64-bit word with three message fields and a span bit.
+Field f (0 to 2) occupies bits 21f + 20 to 21f.
 
-======== ========== =========================================================
-Bits     Field      Meaning
-======== ========== =========================================================
-0        valid      the slot starts a message
-2:1      queue      target queue
-10:3     action     action code, copied to ``qN_action``
-16:11    offset     first byte of the message in the slot's window
-21:17    length     message length in bytes, 1 to 16
-22       span       the message covers the next slot
-63:23    reserved   must be zero
-======== ========== =========================================================
+========== ======== ======== ======== =========================================
+Name       Field 0  Field 1  Field 2  Meaning
+========== ======== ======== ======== =========================================
+length     4:0      25:21    46:42    message length in bytes, 0 for an empty
+                                      field
+offset     10:5     31:26    52:47    first byte of the message in the slot's
+                                      window
+action     18:11    39:32    60:53    action code, copied to ``qN_action``
+queue      20:19    41:40    62:61    target queue
+span       63                         the slot's messages reach into the next
+                                      slot
+========== ======== ======== ======== =========================================
 
-A descriptor with valid low gives no message. A descriptor with valid high is
-a descriptor error, counted once and giving no message, when any of these
-holds:
+A field is in use when its length is not 0. A field with length 0 is empty,
+and its other bits are ignored. A descriptor whose three fields are empty
+gives no message and no error.
 
-* length is 0 or above 16,
+The descriptor of a slot is read unless its flit is dropped for a framing or
+match error, or the slot is spanned. A slot is spanned when the slot before it
+in the same flit has a descriptor that is read and has span high, whatever its
+fields hold and whether or not it is an error. The slot before slot 0 of
+beats 1 to 3 is slot 3 of the beat before. Slot 3 of a flit's fourth beat
+spans nothing, so a span never reaches into the next flit. A spanned slot's
+descriptor is ignored. It gives no message and no descriptor error, and its
+own span bit has no effect.
+
+A descriptor that is read is a descriptor error when any of these holds for
+one of its fields in use (field f, in slot k of beat j, with header shift s):
+
+* the length is above 16,
 * offset + length is above W,
-* a reserved bit is set,
-* the message reaches past the flit: s + 64j + 16k + offset + length is above
-  256.
+* the message reaches past the end of the flit (s + 64j + 16k + offset +
+  length is above 256),
+* the field before it is empty (field 1 in use with field 0 empty, or field 2
+  in use with field 1 empty),
+* it starts before the end of the field before it (offset\ :sub:`f` is below
+  offset\ :sub:`f-1` + length\ :sub:`f-1`, for f = 1 or 2),
+* it ends beyond the 16 window bytes that start at field 0's offset
+  (offset\ :sub:`f` + length\ :sub:`f` is above offset\ :sub:`0` + 16).
 
-A slot is spanned when the slot before it in the same flit has a descriptor
-with valid and span high (on slot 0 of beats 1 to 3, that is slot 3 of the
-beat before). A spanned slot's descriptor is ignored: it gives no message and
-no descriptor error. The span flag of a descriptor with an error still spans.
-Slot 3 of the fourth beat spans nothing.
+A descriptor error gives no message from any of its fields and adds one to
+DESC_ERRORS, however many of the rules it breaks. Its span bit still spans.
+In a good descriptor the fields in use therefore come first, in increasing
+offset and without overlap, and lie within the 16 bytes from field 0's
+offset.
 
-A message holds window bytes offset to offset + length - 1 of its slot, as
-message bytes 0 to length - 1. Its flit offset is
-s + 64j + 16k + offset, which ``qN_offset`` carries.
+Messages
+~~~~~~~~
 
-Each slot starts at most one message. A slot whose format packs several
-protocol messages delivers them as one message whose action code names the
-group.
+Each field in use of a good descriptor gives one message. The messages of a
+slot are carried in one 16-byte lane, which starts at window byte
+offset\ :sub:`0` of the slot. The start of the message of field f is its
+position in the lane, offset\ :sub:`f` - offset\ :sub:`0` (0 to 15). The
+message goes to the queue N that its field names, and its transfer carries
+the following.
+
+=============== ==============================================================
+Port            Value
+=============== ==============================================================
+``qN_data``     the lane shifted down by the start, with the bytes from the
+                length up cleared to zero, so that byte i (below the length)
+                is window byte offset\ :sub:`f` + i of the slot
+``qN_action``   the field's action code
+``qN_offset``   the flit offset of the message's first byte,
+                s + 64j + 16k + offset\ :sub:`f`
+=============== ==============================================================
 
 Queues
 ------
@@ -158,37 +190,58 @@ Queues
 Order and content
 ~~~~~~~~~~~~~~~~~
 
-Each queue delivers its messages in the order of their beats, and within a
-beat in slot order. On a transfer (``qN_valid`` and ``qN_ready`` high at a
-rising edge of ``core_clk``) the message leaves. ``qN_data`` holds message
-byte i in bits 8i+7:8i, and bytes from the length up are zero. Once
-``qN_valid`` is high it stays high, with ``qN_data``, ``qN_action`` and
-``qN_offset`` unchanged, until the transfer, unless a core reset is asserted.
+Each queue delivers its messages in the order of their beats, within a beat
+in slot order, and within a slot in field order. The messages of one slot for
+different queues are independent of each other. On a transfer (``qN_valid``
+and ``qN_ready`` high at a rising edge of ``core_clk``) one message leaves,
+with the port values given in Messages. Once ``qN_valid`` is high it stays
+high, with ``qN_data``, ``qN_action`` and ``qN_offset`` unchanged, until the
+transfer, unless a core reset is asserted.
 
-Capacity and overflow
-~~~~~~~~~~~~~~~~~~~~~
+Capacity, credits and overflow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A queue stores entries of up to two messages. The messages that one beat
-sends to one queue are paired in slot order: the first and second share an
-entry, and the third and fourth share a second entry. A queue holds at most
-128 entries, counted from the cycle after the crossbar stage until the
-transfer of the entry's last message. It therefore holds at least 128
-messages, and the link partner's 128 credits prevent overflow. If a beat's
-entry finds its queue full, the entry is dropped and the queue's sticky
-overflow flag is set. With the consumer stalled, the first 128 entries are
-kept and later ones are dropped.
+Each queue holds up to 128 messages. The link partner holds 128 credits for
+each queue and spends one for each message that it sends to that queue,
+however many messages share a slot. A transfer at edge t returns one credit,
+and a beat sampled at the pins at edge t or later may use it. No message is
+dropped while the partner keeps to its credits.
+
+One beat can bring a queue up to twelve messages, three in each slot. The
+queue takes all of them in one cycle, with no stall and no loss, while it has
+room for them.
+
+Drops are decided for each message in the steer stage. For a beat sampled at
+the pins at edge b, the decision is registered at edge b + 6, and a queue
+counts as held every message that it has kept from earlier beats and that has
+not been transferred by edge b + 5. It keeps the beat's messages for it in
+slot and field order while the held messages and those kept so far from the
+beat number at most 128, and drops the rest. A transfer at edge b + 6 itself
+is not counted, so the count errs toward a drop by one cycle. A drop sets the
+queue's sticky overflow flag (STATUS). A queue stores a lane only when it
+keeps at least one of the lane's messages, so every message that is kept
+leaves with its own bytes, action code and flit offset. The messages of later
+beats are kept again, in order, once there is room.
+
+For example, a queue whose consumer is stalled holds 127 messages and gets a
+beat with one message for it in slot 0 and one in slot 2. It keeps the first
+and drops the second. With the consumer stalled from the start, the first
+128 messages are kept and later ones are dropped.
 
 Rates and latency
 ~~~~~~~~~~~~~~~~~
 
 The block takes one beat in every cycle without bubbles. Full load means
-every beat valid, a message in every slot, and each queue receiving four
+every beat valid, one message in every slot, and each queue receiving four
 messages in every four beats. Under full load with every ``qN_ready`` high,
 every queue transfers one message in every cycle once the first messages
-have arrived, and no queue's content grows. The latency is counted from the
-``core_clk`` edge that samples a beat at the pins to the edge at which its
-first message is presented with ``qN_valid`` high, at an empty queue. It is
-8 cycles, against the specification's limit of 12.
+have arrived, and no queue's content grows. A beat with more messages is
+taken in the same way, but a port transfers at most one message a cycle, so
+a queue that receives more than one message a cycle on average fills until
+the partner's credits hold the link back. The latency is counted from the
+``core_clk`` edge that samples a beat at the pins to the edge at which the
+beat's first message for a queue is presented with ``qN_valid`` high, at an
+empty queue. It is 8 cycles, against the specification's limit of 12.
 
 Register ring
 -------------
@@ -290,26 +343,38 @@ Unused bits of every register read as zero.
 Collisions
 ----------
 
-============================================= ===============================
-Requests that meet                            Outcome
-============================================= ===============================
-match or profile write and a first beat's     the flit uses the old entry,
-match in one cycle                            and the next flit the new one
-descriptor access and a beat that reads the   the beat wins, and the access
-same table                                    waits at most 256 cycles
-descriptor write and a later beat that uses   the beat reads the new value
+=============================================== =============================
+Requests that meet                              Outcome
+=============================================== =============================
+match or profile write and a first beat's       the flit uses the old entry,
+match in one cycle                              and the next flit the new one
+descriptor access and a beat that reads the     the beat wins, and the access
+same table                                      waits at most 256 cycles
+descriptor write and a later beat that uses     the beat reads the new value
 the entry
-two or three messages for one queue in one    paired in slot order into
-beat                                          entries, never reordered
-write and read of one queue bank in one cycle not seen at the port; order
-                                              is kept and full load still
-                                              pops every cycle
-pop and a new entry at an empty queue         the new entry follows the
-                                              popped one in order
-ring access during a core reset               answered error
-request to a node with an access running      answered busy at once
-answer ready while a word passes              the answer leaves first
-============================================= ===============================
+up to twelve messages of one beat for one       all taken in the same cycle,
+queue                                           in slot and field order, while
+                                                the queue has room
+two or three messages of one slot for one       all kept in field order, and
+queue                                           the lane is stored once
+messages of one slot for different queues       each queue stores the lane
+                                                and its own messages,
+                                                independently of the others
+a beat's messages for a queue beyond its room   the first are kept in slot and
+                                                field order, the rest dropped
+                                                and the overflow flag set
+a transfer and the steer decision for new       both happen, and the freed
+messages of one queue at one edge               place counts for drops from
+                                                the next edge
+a transfer that empties a queue and a new       the new message follows the
+message for it                                  transferred one in order
+write and read of one queue bank in one cycle   not seen at the port, order
+                                                is kept and full load still
+                                                pops every cycle
+ring access during a core reset                 answered error
+request to a node with an access running        answered busy at once
+answer ready while a word passes                the answer leaves first
+=============================================== =============================
 
 Resets
 ------
@@ -324,10 +389,10 @@ Core reset
 ~~~~~~~~~~
 
 From the assertion of ``core_rst_n`` every ``qN_valid`` is low. The core's
-synchronous reset empties the
-pipeline and the queues, clears the match enables, the overflow flags, the
-error counters and the memory test results. The match values, masks and
-profile numbers, the profile table and the descriptor tables are kept.
+synchronous reset empties the pipeline and every queue at once, clears the
+match enables, the overflow flags, the error counters and the memory test
+results. The match values, masks and profile numbers, the profile table and
+the descriptor tables are kept.
 Beats that arrive from the assertion until the fourth edge after the release
 are dropped and are not counted as framing errors.
 
@@ -335,7 +400,10 @@ A ring access that reaches the core during its reset, or that the reset
 interrupts, is answered error. After a core reset the link partner must
 restore every queue's 128 credits, once software has enabled the match
 entries, and before it sends another flit. Messages that were queued or in
-flight at the reset are lost with their credits.
+flight at the reset are lost with their credits, including the rest of a
+lane whose first messages had already been transferred. The first
+transfer after the reset carries the first message of a beat taken after
+the reset.
 
 Ring reset
 ~~~~~~~~~~
@@ -381,7 +449,7 @@ Memory enables
 --------------
 
 A memory is enabled only in a cycle that serves a valid beat at its stage, a
-pop (the read of an entry that is present, for the pop that will take it), a
-memory test access, or a ring access to a descriptor table. The
+pop (the read of an entry that is present, for the pops that will take its
+messages), a memory test access, or a ring access to a descriptor table. The
 requirement's list names the first three. The fourth is needed because the
 descriptor tables can be loaded only by writing them.

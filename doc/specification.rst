@@ -6,16 +6,16 @@ controller. Sixteen lanes at 32 GT/s deliver 512 bits per nanosecond, so the
 block takes one 64-byte beat on every cycle of a 1.0 GHz core clock, and a
 256-byte flit every four cycles. It chooses a protocol profile from the flit
 header, reads a descriptor for each of the beat's four 16-byte slots, cuts up
-to four messages out of the beat with a windowed byte crossbar and writes them
-into four typed queues. Each message leaves on a 128-bit valid/ready port with
-its action code and its byte position in the flit, as in the action-and-position
-results of Le Gal et al., "Protocol message parsing coprocessors" (ACM
-Transactions on Embedded Computing Systems, 2014), section 4.3. The parsing
-behaviour is held in tables that software loads over the register ring, so a
-new protocol needs no respin.
+to three messages out of each slot with a windowed byte crossbar and writes
+them into four typed queues. Each message leaves on a 128-bit valid/ready port
+with its action code and its byte position in the flit, as in the
+action-and-position results of Le Gal et al., "Protocol message parsing
+coprocessors" (ACM Transactions on Embedded Computing Systems, 2014),
+section 4.3. The parsing behaviour is held in tables that software loads
+over the register ring, so a new protocol needs no respin.
 
 The block is built flat in ASAP7 as one sign-off level, ``ribble_flp``, with
-twelve SRAM macros and about 85,000 standard cells after synthesis. A flat
+twelve SRAM macros and about 100,000 standard cells after synthesis. A flat
 level lets one placement see the whole data flow from the west edge to the
 east edge. The ports, the registers and the behaviour that you verify against
 are given in the Ribble-FLP interface (interface.rst). This document describes
@@ -31,12 +31,14 @@ with bytes taken from the following beat. The match table compares the header
 key of the first beat with 16 ternary entries and gives the flit a profile,
 which the flit keeps for all four beats. The realigned beat is cut into four
 slots. The format code of each slot and the flit's profile address one of 128
-descriptors in that slot position's own table. Crossbar control turns the four
-descriptors into a source index and a valid bit for each of the 64 output
-bytes, and the crossbar builds four 16-byte message lanes from them. Each
-output byte takes one of W window bytes, where W is the parameter ``WINDOW``.
-The queues pack each beat's lanes into entries and keep them in their banks
-until the consumer pops them.
+descriptors in that slot position's own table. A descriptor gives up to three
+messages. Crossbar control turns the four descriptors into a source index for
+each of the 64 output bytes, and the crossbar builds four 16-byte lanes from
+them, one for each slot. Each output byte takes one of W window bytes, where
+W is the parameter ``WINDOW``. Beside the selects, crossbar control forms a
+record for each message of the beat. The queues keep the records, pack each
+beat's lanes into entries and keep them in their banks until the consumer
+has popped their messages.
 
 The window of slot k starts at realigned byte 16k and is W bytes long, so the
 align stage builds 48 + W bytes (80 bytes at W = 32). With the largest header
@@ -59,23 +61,24 @@ Edge  Stage     Work
                 built, four descriptor addresses registered
 3     describe  four descriptors read, the macro output serving as the
                 stage register
-4     select    source index and valid bit of each output byte registered
-5     cross     four lanes registered with queue, action code and flit
-                offset
-6     steer     each queue's lanes packed in slot order into entries with
-                their lane masks
-7     write     bank and metadata writes
+4     select    source index of each output byte registered, with the
+                beat's message records
+5     cross     four lanes registered with their records
+6     steer     drops decided for each record, and each queue's lanes with
+                a kept record packed in lane order into entries
+7     write     bank writes, and up to twelve record writes a queue
 7     bypass    an entry for an empty queue goes straight into the
                 read-ahead buffer
 8     read      head entry read from its bank
 9     buffer    read data enter the read-ahead buffer, or the output
                 register when the buffer is empty
-10    out       output register loaded and ``qN_valid`` raised
+10    out       output register loaded from the head record and its lane,
+                and ``qN_valid`` raised
 ===== ========= ===========================================================
 
-The first message of a beat reaches an empty queue's port at edge 8 by the
-bypass, against the limit of 12 cycles. A message that goes through a bank
-reaches the port at edge 10. The four spare cycles are held back for what
+The first message of a beat for an empty queue reaches the queue's port at
+edge 8 by the bypass, against the limit of 12 cycles. A message that goes
+through a bank reaches the port at edge 10. The four spare cycles are held back for what
 placed timing shows. The fourth beat of a flit does not wait for the next
 flit, because its window bytes past the end of the flit (from 64 minus the
 header shift upward) are forced to zero.
@@ -92,12 +95,14 @@ Module                                Work                                    Ce
                                       8-entry profile table
 ``flp_descriptor_table`` (4)          wrapper of one 128x64 macro with its    1,600
                                       test port
-``flp_crossbar_control``              descriptors to byte selects, span flag  2,000
-                                      carried to the next slot and beat
+``flp_crossbar_control``              descriptor checks, byte selects and     2,000
+                                      message records, span flag carried to
+                                      the next slot and beat
 ``flp_crossbar``                      64 output bytes from W window bytes     11,000
                                       each, bit-sliced
-``flp_queue`` (4)                     packing, two bank wrappers, metadata    40,000
-                                      array, read-ahead buffer, port
+``flp_queue`` (4)                     drops and packing, two bank wrappers,   40,000
+                                      record store, read-ahead buffer, output
+                                      shift, port
 ``flp_bist``                          one March C- controller for all twelve  1,500
                                       macros
 ``flp_ring_node``                     ring node and its half of the           800
@@ -107,14 +112,15 @@ Module                                Work                                    Ce
 Total                                                                         65,900
 ===================================== ======================================= ==========
 
-The cell counts are estimates at W = 32, summed over the instances. The
+The cell counts are estimates at W = 32, summed over the instances, and date
+from the first version of the design, in which a slot gave one message. The
 synthesized counts are recorded in runs/. Most of the area is in the queues.
-Each queue keeps, for each of its 128 entries, two 8-bit action codes, two
-8-bit flit offsets and one lane mask bit (the first lane of an entry is always
-present). That is 4,224 flops a queue, about 16,900 in all, and each queue
-reads them through one-of-128 multiplexers. Synchronizers, clock gates, the
-ring clock mux, the reset synchronizers and the SRAMs sit behind their own
-wrapper modules.
+Each queue keeps 128 message records of 27 bits, 3,456 flops a queue and
+about 13,800 in all. The first version kept two 8-bit action codes, two 8-bit
+flit offsets and a lane mask bit for each entry instead, 4,224 flops a
+queue. Synchronizers, clock
+gates, the ring clock mux, the reset synchronizers and the SRAMs sit behind
+their own wrapper modules.
 
 Window and cell count
 ~~~~~~~~~~~~~~~~~~~~~
@@ -138,39 +144,158 @@ Note that a smaller window narrows the descriptors that the block accepts,
 because the offset plus the length must not exceed W. At W = 24 a 16-byte
 message must start at window byte 8 or earlier.
 
+Several messages per slot (see below) change the queues and crossbar
+control. The records take 768 flops a queue fewer than the arrays that they
+replace, 3,072 fewer in all. The record write network (about 3,500 cells a
+queue), the output shifters (about 700 cells a queue), the record pipeline
+registers (about 1,500 flops) and the forming of the records add about
+19,000 cells to the 85,140 of run f4. The planned size is therefore about
+100,000 cells after synthesis.
+
+Several messages per slot
+-------------------------
+
+A slot format often packs several protocol messages (a request and two
+responses, say), and each of them must reach its own queue with its own
+action code, flit offset and length. A descriptor therefore holds three
+message fields of 21 bits, each with a queue, an action code, an offset and
+a length, and a span bit. A field with length 0 is empty. The interface gives
+the layout, the error rules and the span rule.
+
+Lanes
+~~~~~
+
+The crossbar and its control keep their shape. Lane k is the 16 window bytes
+of slot k that start at field 0's offset, so output byte b of lane k takes
+byte 16k + offset\ :sub:`0` + b of the beat's window, as with one message a
+slot, and the path from the descriptor macro through the select decode gains
+nothing. The crossbar no longer clears the bytes past a message's length,
+because a lane holds up to three messages, and the lane reaches the queues
+with all 16 bytes. The queue output clears every byte outside the message that
+it delivers. A lane byte past window byte W - 1 of its slot lies outside every
+message of a good descriptor, because each field ends within W, so its value
+does not matter.
+
+Message records
+~~~~~~~~~~~~~~~
+
+Crossbar control forms a record for each field in use beside the selects,
+off the path from the descriptor macro to the select register. The descriptor
+checks run alongside, and a descriptor error gives no record.
+
+============== ===== =========================================================
+Item           Bits  Value
+============== ===== =========================================================
+queue          2     the field's queue
+action         8     the field's action code
+flit offset    8     s + 64j + 16k + offset\ :sub:`f`
+start          4     offset\ :sub:`f` - offset\ :sub:`0`, the position of the
+                     message's first byte in the lane
+length         5     the field's length, 1 to 16
+============== ===== =========================================================
+
+Here s is the flit's header shift, j the beat of the flit (0 to 3) and k the
+slot. A beat gives up to twelve records, which are registered with the
+selects and then with the lanes, and reach the steer stage together with
+them.
+
 Queues
 ------
 
-A queue entry holds half a beat, two 16-byte message lanes, which fill the
-256-bit word of a 64x256 bank. The lane mask and the lanes' action codes and
-flit offsets are therefore kept in a flop array beside the banks. Entry e is
-stored in bank e mod 2, so the two banks of a queue hold 128 entries. The
-steer stage pairs the messages that one beat sends to a queue in slot order,
-so each entry holds one or two messages and 128 entries hold at least 128
-messages. That is the number of credits that the link partner has for each
-queue, so a queue cannot overflow while the partner keeps to its credits. A
-write to a full queue is dropped and sets the queue's sticky overflow flag.
+A queue entry holds half a beat, two 16-byte lanes, which fill the 256-bit
+word of a 64x256 bank. Entry e is stored in bank e mod 2, so the two banks of
+a queue hold 128 entries. The messages are kept as records in flops beside
+the banks, 128 a queue. An entry has no lane mask of its own. Its first lane
+is always present, and the last record of the entry carries a mark that
+tells whether a second lane follows.
 
-Each bank does one read or one write per cycle. A beat that brings a queue one
-or two messages writes one bank, and only a beat that brings it three or four
-writes both. A read wins over a write to the same bank unless the queue's
-one-entry write register is full. The write that loses waits in the write
-register and goes to its bank in a later cycle in which the bank is free. If
-writes always won, full load that alternates, for one queue, a beat with two
-messages and a beat with none would write every second cycle on alternating
-banks and could hold the reads to half rate. With reads winning, the queue
-keeps one pop per cycle in that pattern.
+Steer stage and drops
+~~~~~~~~~~~~~~~~~~~~~
+
+In the steer stage each queue takes the beat's records for it in slot and
+field order and decides which to keep. It counts the records that it holds,
+those already stored and those in the write stage, and it counts a pop one
+cycle late. It keeps records while the count, with the records kept so far
+from the beat, stays at most 128, and it drops the rest and sets its sticky
+overflow flag. It then packs the lanes that keep at least one record into
+entries in lane order, so the first two share an entry and one bank write, and
+it marks the last kept record of each lane and of each entry. A lane whose messages go to two or
+three queues is packed into each of them. Within one queue a lane is stored
+once, however many of its records the queue keeps.
+
+Because a lane is stored only with a kept record, records and lanes stay in
+step after an overflow, and the next message leaves with its own lane. Every
+stored lane holds at least one record and every entry at least one lane, so
+128 entries always hold the lanes of 128 records. That is the number of
+credits that the link partner has for each queue, so a queue cannot overflow
+while the partner keeps to its credits. The late pop makes the count err
+toward a drop by one cycle. That costs a partner that keeps to its credits
+nothing, because a credit is returned at a transfer, and the beat that
+spends it reaches the steer stage at least six edges later.
+
+Record store
+~~~~~~~~~~~~
+
+Each queue keeps its 128 records in flops, 27 bits each. The queue number
+is left out, because the store that holds a record implies it.
+
+============== =====
+Field          Bits
+============== =====
+start          4
+length         5
+action         8
+flit offset    8
+last in lane   1
+last in entry  1
+============== =====
+
+A beat can bring one queue twelve records, three in each of four lanes, and
+the beat port has no ready, so the store takes up to twelve records in one
+cycle with no stall. It is built as 16 interleaved record banks of 8 rows,
+with the record at position p (0 to 127) in bank p mod 16. The write stage
+rotates the cycle's records by the write pointer, so twelve consecutive
+records land in twelve different banks and no bank takes more than one
+write a cycle. The store replaces the per-entry arrays of action codes and
+flit offsets that the queues kept when a slot gave one message.
+
+Banks and read-ahead
+~~~~~~~~~~~~~~~~~~~~
+
+Each bank does one read or one write per cycle. A beat whose kept records for
+a queue lie in one or two lanes writes one bank, and only a beat with three
+or four such lanes writes both. A read wins over a write to the same bank
+unless the queue's one-entry write register is full. The write that loses
+waits in the write register and goes to its bank in a later cycle in which
+the bank is free. If writes always won, full load that alternates, for one
+queue, a beat with two lanes and a beat with none would write every second
+cycle on alternating banks and could hold the reads to half rate. With reads
+winning, the queue keeps one pop per cycle in that pattern.
 
 ``qN_ready`` may reach only the output register and the read-ahead buffer in
 the cycle in which it arrives, never an SRAM pin, so a read is issued from the
-queue state of the cycle before. A message then holds a place for four edges
-from the read's issue to its pop. One pop per cycle therefore needs four
-places, which are the output register and a read-ahead buffer of three
-entries. Read data load the output register directly when the buffer is empty,
-and a read is issued while the output register, the buffer and the reads in
-flight have room for one more entry. An entry for an empty queue skips the
-bank and goes straight into the read-ahead buffer, so the first message of a
-beat reaches the port at edge 8 whatever the write traffic.
+queue state of the cycle before. An entry then holds a place for at least
+four edges from the read's issue to the pop of its last message. When every
+entry holds one message, one pop per cycle needs four places, which are the
+output register and a read-ahead buffer of three entries. An entry with more
+messages serves more pops, so reads never outrun pops. Read data load the
+output stage directly when the buffer is empty, and a read is issued while
+the output register, the buffer and the reads in flight have room for one
+more entry. An entry for an empty queue skips the bank and goes straight into
+the read-ahead buffer, so the first message of a beat reaches the port at
+edge 8 whatever the write traffic.
+
+Output stage
+~~~~~~~~~~~~
+
+A transfer carries one message. The output stage takes the head record from
+the record store and its lane from the head entry, shifts the lane down by
+the record's start, clears the bytes from the record's length up, and loads
+the output register with the result, the record's action code and its flit
+offset. The entry stays in an entry register of the output stage while its
+records are popped. The lane is done after its record marked last in lane,
+and the entry after its record marked last in entry. A core reset empties the record store and the entries at
+once, so a lane that is part way through its records is dropped with them.
 
 Clocks, resets and modes
 ------------------------
@@ -406,24 +531,13 @@ The requirements allow an SRAM to be enabled only in a cycle with a valid
 beat, a pop or a memory test access. This design adds a fourth cause, a ring
 access to a descriptor table, because the descriptor tables can only be loaded
 by writing them. The read-ahead read of an entry that is present counts as
-part of the pop that will take it. Assertions in the RTL check the rule in
-every cycle of every testbench run: each queue checks its two banks outside
-the memory test and reset, each descriptor table wrapper checks its macro, and
-the top checks that every descriptor lookup serves a beat taken at the pins
-three edges before. The testbench itself cannot see the macro pins, since it
-may not reach inside the design. The README lists this reading beside the
-target.
-
-Slots with several messages
----------------------------
-
-The requirements ask that each descriptor give every message in its slot its
-target queue, offset and length. In this design a descriptor describes one
-message. A slot whose format packs several protocol messages is delivered as
-one lane message whose action code names the group, and the consumer splits
-it. Delivering each of them to its own queue would give a beat more than four
-messages, which needs more crossbar lanes and queue writes than the block has.
-This is a known deviation from the requirements and stays open.
+part of the pops that will take its messages. Assertions in the RTL check
+the rule in every cycle of every testbench run: each queue checks its two
+banks outside the memory test and reset, each descriptor table wrapper
+checks its macro, and the top checks that every descriptor lookup serves a
+beat taken at the pins three edges before. The testbench itself cannot see
+the macro pins, since it may not reach inside the design. The README lists
+this reading beside the target.
 
 Targets
 -------
@@ -590,7 +704,8 @@ from a run: a four-state simulation of the synthesized netlist left
 ``ring_out_valid`` unknown at the first ring access, and the ring node now
 clears its request toggle while the core is in reset. After the freeze an
 RTL change needs a reason from a report, a review finding or a failing test,
-written in its commit.
+written in its commit. The change to several messages per slot is such a
+change, for review finding S2.
 
 The self-checking testbench ``ribble_flp_tb`` compares the block with the
 reference model. You select a run with ``+test=NAME``.
@@ -602,15 +717,22 @@ workload       full load, gives ``beats_per_cycle``, ``latency_cycles`` and
                the activity for power
 quarter        one beat in four valid, activity for quarter-load power
 idle           link trained, no valid beats, activity for idle power
-random         random traffic on random tables, with queue backpressure
-core_reset     core reset alone in mid-traffic, with an access in the first
+random         random traffic on random tables that use all three message
+               fields, with queue backpressure
+core_reset     core reset alone in mid-traffic and in the middle of a lane
+               with three messages, with an access and a pop in the first
                cycle after it
 ring_reset     ring reset alone in mid-traffic, with an access in the first
                cycle after it
 tables         table loads and read-back through the ring, descriptor
-               accesses at full load and at idle
-errors         framing, match and descriptor errors
-overflow       stalled consumers, dropped entries and overflow flags
+               accesses at full load and at idle, and the multi-message
+               cases (two and three messages a slot, a lane shared by two
+               and by three queues, twelve messages to one queue in a beat
+               with every ``qN_ready`` high and with backpressure)
+errors         framing, match and descriptor errors, every descriptor rule,
+               and a span from the last slot of a flit
+overflow       stalled consumers, a partly dropped beat, dropped messages
+               and overflow flags
 bist           memory test on good memories
 bist_fault     memory test with a fault in one bank and one descriptor macro
 alternate      full load alternating two messages and none for a queue
