@@ -183,11 +183,14 @@ test_checks_clock: $(CHECK_SPEF) | $(CHECK_LOG_DIR)
 	grep -q "clock: FAIL  core_clk skew" $(CHECK_LOG_DIR)/clock_bad.log
 
 # Idle and quarter-load power against full load, from the testbench's
-# activity on the netlist and the parasitics of the routed database
+# activity on the netlist and the parasitics of the routed database. The
+# limits hold at the slow corner, where leakage is highest. The typical
+# corner is reported beside it and not judged.
 IDLE_POWER_LIMIT = 15
 QUARTER_POWER_LIMIT = 40
-POWER_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES))
-export POWER_LIB_FILES
+POWER_LIB_FILES = $(LIB_FILES)
+POWER_TYPICAL_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES))
+export POWER_LIB_FILES POWER_TYPICAL_LIB_FILES
 power_check = $(PYTHON_EXE) scripts/check_power.py --work $(CHECKS_DIR)/power/$(CHECK_STAGE) \
   --idle-limit $(IDLE_POWER_LIMIT) --quarter-limit $(QUARTER_POWER_LIMIT) $(1) \
   2>&1 | tee $(CHECK_LOG_DIR)/power_$(2).log
@@ -200,7 +203,12 @@ check_power: $(KIT_MODEL_DIR)/stamp $(CHECK_SPEF) | $(CHECK_LOG_DIR)
 	  --database $(CHECK_DATABASE) --spef $(CHECK_SPEF) --sdc $(CLOCK_SDC),$(CHECK_STAGE))
 
 # See the judgement fail on reports whose idle and quarter-load power are
-# over their limits
+# over their limits, and on reports whose idle power is over its limit at
+# the slow corner alone
 test_checks_power: | $(CHECK_LOG_DIR)
 	@! $(call power_check,--reports tests/cases/power_bad,bad)
 	grep -q "power: FAIL, idle" $(CHECK_LOG_DIR)/power_bad.log
+	@! $(call power_check,--reports tests/cases/power_slow_bad,slow_bad)
+	grep -q "power: FAIL, idle standard-cell power at the slow corner" $(CHECK_LOG_DIR)/power_slow_bad.log
+	grep -q "power: pass, quarter" $(CHECK_LOG_DIR)/power_slow_bad.log
+	grep -q "power: typical corner, idle 10.5%" $(CHECK_LOG_DIR)/power_slow_bad.log

@@ -10,6 +10,7 @@ import runner
 from check_netlist_bench import run_bench, write_files
 
 RUNS = ("idle", "quarter", "workload")
+CORNERS = {"slow": "", "typical": "_typical"}
 SCOPE = "power_top.bench.dut"
 
 # The window is found at the pins, in the RTL run: the 48 flits from the
@@ -161,31 +162,46 @@ def parse_power(path):
     return rows
 
 
-def judge(reports, idle_limit, quarter_limit):
-    powers = {}
+def corner_shares(corner, folder):
+    """Standard-cell power of each run at one corner, as a share of full load."""
+    suffix = CORNERS[corner]
+    cells = {}
     for kind in RUNS:
         try:
-            rows = parse_power(reports[kind])
+            rows = parse_power(os.path.join(folder, f"{kind}{suffix}.rpt"))
         except (OSError, ValueError) as error:
             fail(str(error))
-        powers[kind] = rows
-    full = powers["workload"]["Total"][3] - powers["workload"]["Macro"][3]
+        cells[kind] = {column: rows["Total"][index] - rows["Macro"][index]
+                       for index, column in enumerate(("internal", "switching", "leakage", "total"))}
+        cells[kind].update({group: rows[group][3] for group in ("Clock", "Sequential", "Combinational")})
+    full = cells["workload"]["total"]
     if full <= 0:
-        fail(f"full-load standard-cell power is {full} W")
-    print(f"{'Run':<10}{'Clock mW':>10}{'Sequential mW':>15}{'Combinational mW':>18}{'Cells mW':>10}{'Share':>8}")
-    shares = {}
+        fail(f"full-load standard-cell power at the {corner} corner is {full} W")
+    return cells, {kind: 100.0 * cells[kind]["total"] / full for kind in RUNS}
+
+
+def print_table(corner, cells, shares, note):
+    print(f"power: {corner} corner, standard cells in mW, {note}")
+    columns = ("internal", "switching", "leakage", "Clock", "Sequential", "Combinational", "total")
+    print(f"{'Run':<10}" + "".join(f"{column.capitalize():>14}" for column in columns) + f"{'Share':>8}")
     for kind in RUNS:
-        rows = powers[kind]
-        cells = rows["Total"][3] - rows["Macro"][3]
-        shares[kind] = 100.0 * cells / full
-        print(f"{kind:<10}{1e3 * rows['Clock'][3]:>10.2f}{1e3 * rows['Sequential'][3]:>15.2f}"
-              f"{1e3 * rows['Combinational'][3]:>18.2f}{1e3 * cells:>10.2f}{shares[kind]:>7.1f}%")
+        print(f"{kind:<10}" + "".join(f"{1e3 * cells[kind][column]:>14.3f}" for column in columns)
+              + f"{shares[kind]:>7.1f}%")
+
+
+def judge(folder, idle_limit, quarter_limit):
+    slow_cells, slow_shares = corner_shares("slow", folder)
+    typical_cells, typical_shares = corner_shares("typical", folder)
+    print_table("slow", slow_cells, slow_shares, "judged")
+    print_table("typical", typical_cells, typical_shares, "not judged")
+    print(f"power: typical corner, idle {typical_shares['idle']:.1f}% and quarter load "
+          f"{typical_shares['quarter']:.1f}% of full load, not judged", flush=True)
     failed = False
     for kind, limit in (("idle", idle_limit), ("quarter", quarter_limit)):
-        verdict = "pass" if shares[kind] <= limit else "FAIL"
+        verdict = "pass" if slow_shares[kind] <= limit else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"power: {verdict}, {kind} standard-cell power is {shares[kind]:.1f}% of full load, limit {limit:g}%",
-              flush=True)
+        print(f"power: {verdict}, {kind} standard-cell power at the slow corner is {slow_shares[kind]:.1f}% "
+              f"of full load, limit {limit:g}%", flush=True)
     return 1 if failed else 0
 
 
@@ -216,8 +232,7 @@ def main():
     os.makedirs(work, exist_ok=True)
     if args.reports:
         print(f"power: judging the reports in {args.reports}", flush=True)
-        return judge({kind: os.path.join(args.reports, f"{kind}.rpt") for kind in RUNS},
-                     args.idle_limit, args.quarter_limit)
+        return judge(args.reports, args.idle_limit, args.quarter_limit)
 
     for name in ("netlist", "top", "rtl", "models", "bench", "sim_command", "random_start", "activity",
                  "power_command", "database", "spef", "sdc"):
@@ -230,7 +245,6 @@ def main():
     with open(monitor, "w") as file:
         file.write(MONITOR)
 
-    reports = {}
     for kind in RUNS:
         plusargs = f"+test={kind} +period_ns={args.period} +power_window={kind}"
 
@@ -288,23 +302,27 @@ def main():
         if code != 0:
             fail(f"the activity of {kind} could not be put on the pins")
 
-        # Report power with the activity on the extracted design
+        # Report power at both corners with the activity on the extracted design
         report = os.path.join(work, f"{kind}.rpt")
+        typical_report = os.path.join(work, f"{kind}_typical.rpt")
+        for stale in (report, typical_report, report + ".annotation"):
+            if os.path.exists(stale):
+                os.remove(stale)
         environment = (f"POWER_DESIGN={args.database} POWER_SPEF={args.spef} POWER_SDC={args.sdc} "
-                       f"POWER_SAIF={pin_saif} POWER_SCOPE={SCOPE.replace('.', '/')} POWER_REPORT={report}")
+                       f"POWER_SAIF={pin_saif} POWER_SCOPE={SCOPE.replace('.', '/')} POWER_REPORT={report} "
+                       f"POWER_TYPICAL_REPORT={typical_report}")
         log = os.path.join(work, f"report_{kind}.log")
         command = f"{environment} {args.power_command} {os.path.join(os.path.dirname(__file__), 'report_power.tcl')}"
         print(f"power: running {command}", flush=True)
         code, _ = runner.run(command, log, args.timeout, lambda line: line.startswith("power:"))
-        if code != 0 or not os.path.isfile(report):
+        if code != 0 or not os.path.isfile(report) or not os.path.isfile(typical_report):
             fail(f"the power report of {kind} failed ({code}), see {log}")
         with open(report + ".annotation") as file:
             unannotated = re.search(r"^unannotated\s+(\d+)", file.read(), re.M)
         if unannotated is None or int(unannotated.group(1)) != 0:
             fail(f"pins without activity in the power report of {kind}, see {report}.annotation")
-        reports[kind] = report
 
-    return judge(reports, args.idle_limit, args.quarter_limit)
+    return judge(work, args.idle_limit, args.quarter_limit)
 
 
 if __name__ == "__main__":
