@@ -117,7 +117,7 @@ $(call forget_missing,groute,$(RESULTS_DIR)/6_groute.odb)
 $(call forget_missing,route,$(RESULTS_DIR)/7_route.odb)
 $(call forget_missing,final,$(RESULTS_DIR)/final.gds)
 
-.PHONY: synth floorplan pdn place cts groute route final signoff check_floorplan test_checks test_count_cells test_check_floorplan test_clock_mux ir_map clean_build
+.PHONY: synth floorplan pdn place cts groute route final signoff bump_sources check_floorplan test_checks test_count_cells test_check_floorplan test_clock_mux test_bump_sources ir_map clean_build
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -191,8 +191,13 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 # Build every level to GDS, run the project's checks and the sign-off, and
 # record its figures. It takes long and much memory: run one at a time.
 signoff: $(FINAL_STAMP)
+	$(PYTHON_EXE) scripts/bump_sources.py --check $(RESULTS_DIR)/final.def signoff/$(DESIGN).sources.toml
 	$(MAKE) -k checks check_floorplan 2>&1 | tee $(LOG_DIR)/checks.log
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 4 --record 2>&1 | tee $(LOG_DIR)/signoff.log
+
+# Supply bumps of the routed layout for the sign-off IR-drop check
+bump_sources: $(FINAL_STAMP)
+	$(PYTHON_EXE) scripts/bump_sources.py $(RESULTS_DIR)/final.def signoff/$(DESIGN).sources.toml
 
 # Picture of the static IR drop that the last whole sign-off run solved, at
 # the typical corner's 0.7 V, coloured from no drop to the limit
@@ -223,7 +228,12 @@ check_floorplan: $(PLACE_STAMP)
 	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
 # See the checks fail on inputs that break their rules
-test_checks: test_count_cells test_check_floorplan test_clock_mux
+test_checks: test_count_cells test_check_floorplan test_clock_mux test_bump_sources
+
+# See the bump check fail on sources that do not match a small layout
+test_bump_sources:
+	! $(PYTHON_EXE) scripts/bump_sources.py --check tests/cases/bump_sources.def \
+	  tests/cases/bump_sources_bad.toml
 
 # The constraints' search for the test clock mux, on a netlist with the mux
 # and on one without it

@@ -1,6 +1,6 @@
 # Ribble-FLP sign-off
 
-include = "signoff/ribble_flp.limits.toml"
+include = ["signoff/ribble_flp.limits.toml", "signoff/ribble_flp.sources.toml"]
 design = "design.json"
 
 [files]
@@ -157,15 +157,3 @@ reason = "scan flops and chains are added after placement; scan_en drives their 
 # at one point on the nearest M9 strap of its net.
 [power]
 mode = "func"
-sources.VDD = [
-  ["M9", 28.96, 25.0], ["M9", 72.16, 25.0], ["M9", 126.16, 25.0], ["M9", 180.16, 25.0], ["M9", 223.36, 25.0], ["M9", 277.36, 25.0],
-  ["M9", 28.96, 75.0], ["M9", 72.16, 75.0], ["M9", 126.16, 75.0], ["M9", 180.16, 75.0], ["M9", 223.36, 75.0], ["M9", 277.36, 75.0],
-  ["M9", 28.96, 125.0], ["M9", 72.16, 125.0], ["M9", 126.16, 125.0], ["M9", 180.16, 125.0], ["M9", 223.36, 125.0], ["M9", 277.36, 125.0],
-  ["M9", 28.96, 175.0], ["M9", 72.16, 175.0], ["M9", 126.16, 175.0], ["M9", 180.16, 175.0], ["M9", 223.36, 175.0], ["M9", 277.36, 175.0],
-]
-sources.VSS = [
-  ["M9", 25.76, 50.0], ["M9", 79.76, 50.0], ["M9", 122.96, 50.0], ["M9", 176.96, 50.0], ["M9", 220.16, 50.0], ["M9", 274.16, 50.0],
-  ["M9", 25.76, 100.0], ["M9", 79.76, 100.0], ["M9", 122.96, 100.0], ["M9", 176.96, 100.0], ["M9", 220.16, 100.0], ["M9", 274.16, 100.0],
-  ["M9", 25.76, 150.0], ["M9", 79.76, 150.0], ["M9", 122.96, 150.0], ["M9", 176.96, 150.0], ["M9", 220.16, 150.0], ["M9", 274.16, 150.0],
-  ["M9", 25.76, 200.0], ["M9", 79.76, 200.0], ["M9", 122.96, 200.0], ["M9", 176.96, 200.0], ["M9", 220.16, 200.0], ["M9", 274.16, 200.0],
-]
