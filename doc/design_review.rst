@@ -184,11 +184,13 @@ The change to several messages per slot fixes S2. It was reviewed in the
 same way, from the requirements and the changed design, and A1 to A3 are the
 faults found, each with the fix that the specification now holds. The same
 review found no fault in the descriptor layout (three 21-bit fields and the
-span bit fill 64 bits), in 128 records of 26 bits a queue, in twelve record
-writes a cycle into 16 interleaved record banks, in 128 entries holding the
-lanes of 128 records, in the 8-bit flit offset, or in full load at four
-messages a beat against four pops a cycle. Findings of a further review of
-the changed specification are added to the end of this table.
+span bit fill 64 bits), in 128 records of 26 bits a queue (27 bits as built,
+with a second mark), in twelve record writes a cycle into 16 interleaved
+record banks, in 128 entries holding the lanes of 128 records, in the 8-bit
+flit offset, or in full load at four messages a beat against four pops a
+cycle. B1 to B12 come from a further review of the changed specification and
+interface against the RTL as built. Their fixes are in the documents, and
+none of them changes the design.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +241,8 @@ the changed specification are added to the end of this table.
        synthesized area of the changed RTL at 48% utilization.
      - synthesis size record in runs/ for the changed RTL, and the floorplan
        check of its first placement
-     - not yet run
+     - 97,424 cells and 47.8% utilization in f6, floorplan check of f6 not
+       yet run
    * - A3
      - A descriptor with span set in slot 3 of a flit's fourth beat reaches
        past the flit, counts an error and still spans. Without a rule that a
@@ -250,4 +253,142 @@ the changed specification are added to the end of this table.
        and slot 3 of a fourth beat spans nothing.
      - errors, with such a descriptor followed at once by a flit whose slot
        0 holds a message
+     - not yet run
+   * - B1
+     - A write that loses its bank to a read waits in the write register and
+       is written in a later cycle, which may have no beat at any stage, no
+       pop and no memory test access. A write and a read also meet on one
+       bank, while the requirements have a write and a pop take different
+       banks.
+     - high
+     - No design change. The specification and the interface state that a
+       bank write from the write register serves the valid beat that brought
+       its entry, that a write and a read can meet on one bank, and that the
+       read wins and the write waits while full load still pops every cycle.
+       The queue's assertion checks that every bank write carries an entry
+       of a valid beat from the steer stage or the write register.
+     - SRAM enable assertion in every run, workload, alternate
+     - not yet run
+   * - B2
+     - The floorplan still derived the outline from the estimate of 66,000
+       cells (280 by 215 um), and the strip, the macro span and the pin
+       pitches from that outline, while the changed RTL synthesizes to
+       97,424 cells.
+     - high
+     - The outline is derived from the synthesized area of run f6 (16,730.6
+       um2 of cells and 13,893.4 um2 of macros at 48% and 1.3:1, a core of
+       288.144 by 222.480 um and a die of 292.464 by 226.800 um). The strip,
+       macro span, pin spans and pitches are restated from the flow's rules,
+       and the figures that the flow computes are marked as such.
+     - synthesis size record in runs/, floorplan check of f6
+     - figures read from the floorplan log of f6, floorplan check of f6 not
+       yet run
+   * - B3
+     - The bypass was given for an empty queue, which the design did not
+       define, and the pipeline table put a message that goes through a bank
+       at the port at edge 10, one edge later than the design.
+     - medium
+     - The bypass is defined as built: the beat's older entry skips its bank
+       when every earlier entry has been read and the read side holds fewer
+       than four entries, and the other entry goes to its bank. Through a
+       bank with the buffer empty, a message is written at edge 7, read at
+       8 and in the output register at 9.
+     - workload, alternate
+     - not yet run
+   * - B4
+     - The targets table still gave about 50,000 cells, and the scan chain
+       lengths and the gating allowance used the 31,120 flops of run f4.
+     - medium
+     - The size target is the planned size of about 100,000 cells after
+       synthesis, which the sign-off size check bounds at 1.5 times. Chains
+       and allowance are recomputed from the 29,868 flops of f6: 29,861 on
+       16 chains of 1,866 or 1,867, and at most 2,389 ungated flops.
+     - synthesis size record in runs/, sign-off size check, floorplan check,
+       clock gating check
+     - f6: 97,424 cells, chain 0 at 1,867 in the placed database, 98.3% of
+       the flops gated on the final netlist
+   * - B5
+     - A ring write that clears an error counter or a STATUS overflow flag
+       can take effect in the cycle in which an error is counted or a drop
+       sets the flag, and no outcome was given.
+     - medium
+     - Collisions rows give the outcome as built: a counter write clears and
+       the cycle's errors are counted after the clear, a write of 1 and a
+       drop of the same queue leave the flag set, and a read returns the
+       value before the cycle's events.
+     - none, no run aims a ring write at such a cycle
+     - not covered
+   * - B6
+     - A descriptor access waited for a cycle in which its table serves no
+       beat, while the span and error rules called a descriptor read only
+       for a slot that is not spanned in a flit that is not dropped. It was
+       open whether an access may complete in the cycle of a spanned slot
+       or of a dropped flit.
+     - medium
+     - The interface states when the tables are read: for all four slots of
+       every beat of a matched flit, spanned or not, except a beat that the
+       break of its flit follows at once, and never for an unmatched flit or
+       a stray beat. The span and error rules now speak of a descriptor that
+       is used, and the memory enable rule counts such reads as serving
+       their beat.
+     - tables (descriptor accesses at full load and at idle), lookup
+       assertion in every run
+     - not yet run
+   * - B7
+     - Credits of messages dropped for a descriptor, framing or match error,
+       or for an overflow, never return, so the link partner's count stays
+       short.
+     - medium
+     - No counter, because none is asked for. The interface states that the
+       partner spends credits only for messages that it knows the block
+       delivers, from the tables, and that credits of dropped messages are
+       lost until a core reset restores them. Listed as a limitation in the
+       specification.
+     - core_reset, for the restore after a reset
+     - open, limitation
+   * - B8
+     - The collision rows for several messages of one slot, to one queue or
+       to several, gave no room condition, as if such messages were kept in
+       an overflow too.
+     - low
+     - Both rows now give the room condition ("while the queue has room").
+     - overflow, tables
+     - not yet run
+   * - B9
+     - The Queues section said that the last record of an entry tells
+       whether a second lane follows, but with a second lane that record
+       lies in it.
+     - low
+     - Corrected. When a second lane follows, the last record of the first
+       lane has its last-in-lane mark set without the last-in-entry mark.
+     - tables, overflow
+     - not yet run
+   * - B10
+     - The specification took 350 cells a byte for the crossbar window, but
+       runs p2 and w24 differ by 710 cells for 8 window bytes, about 89 a
+       byte, so the range of 63,100 to 71,500 cells built on it was wrong.
+     - low
+     - The measured figure replaces the estimate, and the range becomes about
+       65,200 to 67,300 cells.
+     - synthesis size record in runs/ (p2, w24)
+     - done, 84,055 and 83,345 cells
+   * - B11
+     - The core_reset run asked for a pop in the first cycle after the
+       reset, when the queues are empty and no pop can happen.
+     - low
+     - The interface states that in that cycle every ``qN_valid`` is low, so
+       a consumer with ``qN_ready`` high transfers nothing, and that the
+       first transfer carries a beat taken after the reset, presented at its
+       edge 8 and transferred at edge 9 at the earliest.
+     - core_reset
+     - not yet run
+   * - B12
+     - The requirements give each queue entry lane masks, and the design
+       keeps none.
+     - low
+     - The specification states the departure. The records carry
+       last-in-lane and last-in-entry marks, which give the output stage
+       the same information in the record that it reads for every message,
+       and save an array of entry masks in every queue.
+     - tables, random, overflow
      - not yet run

@@ -134,16 +134,18 @@ A field is in use when its length is not 0. A field with length 0 is empty,
 and its other bits are ignored. A descriptor whose three fields are empty
 gives no message and no error.
 
-The descriptor of a slot is read unless its flit is dropped for a framing or
+The descriptor of a slot is used unless its flit is dropped for a framing or
 match error, or the slot is spanned. A slot is spanned when the slot before it
-in the same flit has a descriptor that is read and has span high, whatever its
+in the same flit has a descriptor that is used and has span high, whatever its
 fields hold and whether or not it is an error. The slot before slot 0 of
 beats 1 to 3 is slot 3 of the beat before. Slot 3 of a flit's fourth beat
 spans nothing, so a span never reaches into the next flit. A spanned slot's
 descriptor is ignored. It gives no message and no descriptor error, and its
-own span bit has no effect.
+own span bit has no effect. The tables are read for more slots than
+those whose descriptors are used (see Accesses), and a read whose descriptor
+is not used has no effect.
 
-A descriptor that is read is a descriptor error when any of these holds for
+A descriptor that is used is a descriptor error when any of these holds for
 one of its fields in use (field f, in slot k of beat j, with header shift s):
 
 * the length is above 16,
@@ -206,6 +208,13 @@ each queue and spends one for each message that it sends to that queue,
 however many messages share a slot. A transfer at edge t returns one credit,
 and a beat sampled at the pins at edge t or later may use it. No message is
 dropped while the partner keeps to its credits.
+
+The partner knows the tables, so it spends credits only for the messages
+that it knows the block delivers. A message that the block drops for a
+descriptor, framing or match error, or for an overflow, is never transferred,
+and a credit spent on it is lost. The block keeps no count of lost credits.
+Only a core reset restores them, because the link restores every queue's
+128 credits after it (see Core reset).
 
 One beat can bring a queue up to twelve messages, three in each slot. The
 queue takes all of them in one cycle, with no stall and no loss, while it has
@@ -283,10 +292,22 @@ Accesses
 
 The node hands each access to the core. Register accesses complete within
 ten ``core_clk`` cycles. A descriptor access waits for a cycle in which its
-table serves no beat. If 256 ``core_clk`` cycles pass without one, as under
-full load, the access is dropped and answered busy, and the table is
+table is not read for a beat. If 256 ``core_clk`` cycles pass without one, as
+under full load, the access is dropped and answered busy, and the table is
 unchanged. Software retries busy accesses, and loads descriptors between
 flits or on an idle link.
+
+The four tables are read together, for a beat sampled at the pins at edge t
+in the cycle that ends at edge t + 3. They are read for every beat of a flit
+whose first beat matched an entry, for all four slots, spanned or not, with
+one exception. A beat that is followed at once by the framing error that
+breaks its flit (a missing beat, or ``beat_first`` high too early) is not
+read. The beats of that flit before it have already been read, and their
+descriptors are discarded. The beats of a flit that matched no entry, stray
+beats and beats during a memory test are never read. A descriptor access can
+therefore complete in the cycle of such a beat or of an idle link. It never
+completes in the cycle of a beat that is read, even when the table's slot is
+spanned or a framing error drops the beat after its read.
 
 Wide entries
 ~~~~~~~~~~~~
@@ -352,14 +373,23 @@ descriptor access and a beat that reads the     the beat wins, and the access
 same table                                      waits at most 256 cycles
 descriptor write and a later beat that uses     the beat reads the new value
 the entry
+write to an error counter and errors counted    the counter is cleared, and
+in the same cycle                               that cycle's errors are
+                                                counted after the clear
+write of 1 to a STATUS overflow bit and a drop  the flag stays set
+that sets the same flag in the same cycle
+read of STATUS or an error counter and an       the read returns the value
+event that changes it in the same cycle         before that cycle's events
 up to twelve messages of one beat for one       all taken in the same cycle,
 queue                                           in slot and field order, while
                                                 the queue has room
 two or three messages of one slot for one       all kept in field order, and
-queue                                           the lane is stored once
+queue                                           the lane stored once, while
+                                                the queue has room
 messages of one slot for different queues       each queue stores the lane
                                                 and its own messages,
-                                                independently of the others
+                                                independently of the others,
+                                                while it has room
 a beat's messages for a queue beyond its room   the first are kept in slot and
                                                 field order, the rest dropped
                                                 and the overflow flag set
@@ -368,9 +398,11 @@ messages of one queue at one edge               place counts for drops from
                                                 the next edge
 a transfer that empties a queue and a new       the new message follows the
 message for it                                  transferred one in order
-write and read of one queue bank in one cycle   not seen at the port, order
-                                                is kept and full load still
-                                                pops every cycle
+write and read of one queue bank in one cycle   the read wins and the write
+                                                waits, which is not seen at
+                                                the port. Order is kept and
+                                                full load still pops every
+                                                cycle
 ring access during a core reset                 answered error
 request to a node with an access running        answered busy at once
 answer ready while a word passes                the answer leaves first
@@ -401,9 +433,15 @@ interrupts, is answered error. After a core reset the link partner must
 restore every queue's 128 credits, once software has enabled the match
 entries, and before it sends another flit. Messages that were queued or in
 flight at the reset are lost with their credits, including the rest of a
-lane whose first messages had already been transferred. The first
-transfer after the reset carries the first message of a beat taken after
-the reset.
+lane whose first messages had already been transferred.
+
+In the first cycle after the reset the queues are empty and every
+``qN_valid`` is low, so a consumer that holds its ``qN_ready`` high then
+transfers nothing. The first transfer after the reset carries the first
+message of a beat taken after the reset, at the fifth rising edge after the
+release or later. For such a beat sampled at edge t, that message is
+presented at edge t + 8 and transferred at edge t + 9 at the earliest, which
+is the 14th rising edge after the release.
 
 Ring reset
 ~~~~~~~~~~
@@ -453,3 +491,12 @@ pop (the read of an entry that is present, for the pops that will take its
 messages), a memory test access, or a ring access to a descriptor table. The
 requirement's list names the first three. The fourth is needed because the
 descriptor tables can be loaded only by writing them.
+
+A descriptor table read serves the beat in its align stage for every slot,
+spanned or not, and also when a framing error drops the beat after the read
+(see Accesses). A queue bank write serves the valid beat that brought its
+entry. This holds too when the entry has lost its bank to a read and is
+written from the queue's write register in a later cycle, which may have no
+beat at any stage, no pop and no memory test access. A write and a read of
+one queue can therefore meet on one bank, which the requirements rule out.
+The read wins and the write waits, and full load still pops every cycle.

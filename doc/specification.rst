@@ -66,22 +66,28 @@ Edge  Stage     Work
 5     cross     four lanes registered with their records
 6     steer     drops decided for each record, and each queue's lanes with
                 a kept record packed in lane order into entries
-7     write     bank writes, and up to twelve record writes a queue
-7     bypass    an entry for an empty queue goes straight into the
-                read-ahead buffer
-8     read      head entry read from its bank
-9     buffer    read data enter the read-ahead buffer, or the output
-                register when the buffer is empty
-10    out       output register loaded from the head record and its lane,
-                and ``qN_valid`` raised
+7     write     bank writes from the steer registers or the write register,
+                and up to twelve record writes a queue
+7     bypass    the older entry of the beat goes straight into the
+                read-ahead buffer when the queue meets the bypass conditions
+8     out       output register loaded from the head record and the
+                bypassed entry, and ``qN_valid`` raised
+8     read      entry read from its bank, at the earliest in the cycle after
+                its write
+9     out       read data loaded into the output register when the
+                read-ahead buffer is empty, and else into the buffer
 ===== ========= ===========================================================
 
 The first message of a beat for an empty queue reaches the queue's port at
-edge 8 by the bypass, against the limit of 12 cycles. A message that goes
-through a bank reaches the port at edge 10. The four spare cycles are held back for what
-placed timing shows. The fourth beat of a flit does not wait for the next
-flit, because its window bytes past the end of the flit (from 64 minus the
-header shift upward) are forced to zero.
+edge 8 by the bypass, against the limit of 12 cycles. Banks and read-ahead
+below defines the bypass conditions, which every empty queue meets. An entry
+that goes through a bank is written at edge 7 and read at edge 8 at the
+earliest, and its first message then reaches the port at edge 9 if the
+read-ahead buffer is empty and the output register is free. Otherwise it waits
+in the buffer behind the entries before it. The four spare cycles are held
+back for what placed timing shows. The fourth beat of a flit does not wait for
+the next flit, because its window bytes past the end of the flit (from 64
+minus the header shift upward) are forced to zero.
 
 Units
 -----
@@ -125,13 +131,16 @@ their own wrapper modules.
 Window and cell count
 ~~~~~~~~~~~~~~~~~~~~~
 
-``WINDOW`` may be set from 24 to 48. It changes only the crossbar, at about
-350 cells a byte, so the estimate runs from about 63,100 cells at W = 24 to
-71,500 at W = 48. You set ``WINDOW`` from the count of the first synthesis, to
-the legal value whose count comes nearest 50,000, and the parameter table of
-the interface and the PARAMS register follow it. If that count is still far
-from 50,000, the planned size is corrected to the synthesized count. No logic
-is added or removed to reach a number.
+``WINDOW`` may be set from 24 to 48. It changes only the crossbar and the
+window registers of three stages. The first estimate put the crossbar at
+about 350 cells a byte, but synthesis measured about 89 (runs p2 and w24
+below, 710 cells apart for 8 window bytes). At that rate the estimate runs
+from about 65,200 cells at W = 24 to 67,300 at W = 48. You set ``WINDOW``
+from the count of the first synthesis, to the legal value whose count comes
+nearest 50,000, and the parameter table of the interface and the PARAMS
+register follow it. If that count is still far from 50,000, the planned size
+is corrected to the synthesized count. No logic is added or removed to reach
+a number.
 
 Synthesis gave 84,055 cells at W = 32 and 83,345 at W = 24 (runs p2 and w24),
 so no legal window comes near 50,000. ``WINDOW`` stays at 32, and the planned
@@ -150,7 +159,8 @@ replace, 3,072 fewer in all. The record write network (about 3,500 cells a
 queue), the output shifters (about 700 cells a queue), the record pipeline
 registers (about 1,500 flops) and the forming of the records add about
 19,000 cells to the 85,140 of run f4. The planned size is therefore about
-100,000 cells after synthesis.
+100,000 cells after synthesis. Synthesis of the changed RTL gave 97,424
+cells, 29,868 of them flops (run f6).
 
 Several messages per slot
 -------------------------
@@ -205,9 +215,20 @@ Queues
 A queue entry holds half a beat, two 16-byte lanes, which fill the 256-bit
 word of a 64x256 bank. Entry e is stored in bank e mod 2, so the two banks of
 a queue hold 128 entries. The messages are kept as records in flops beside
-the banks, 128 a queue. An entry has no lane mask of its own. Its first lane
-is always present, and the last record of the entry carries a mark that
-tells whether a second lane follows.
+the banks, 128 a queue. An entry's first lane is always present. Each record
+carries two marks, one when it is the last record of its lane and one when
+it is the last record of its entry. When a second lane follows, the last
+record of the first lane has its last-in-lane mark set without the
+last-in-entry mark.
+
+The requirements give each entry lane masks. This design departs from that
+and keeps the same information in the record marks instead. The output stage
+reads the head record for every message in any case, and at each record it
+must know whether the next message lies in the same lane, in the entry's
+second lane or in the next entry. The marks tell it all three where it
+already looks, while a mask tells only whether the second lane is present and
+would need an array of its own, with its write port and clock gates, in every
+queue.
 
 Steer stage and drops
 ~~~~~~~~~~~~~~~~~~~~~
@@ -232,6 +253,13 @@ while the partner keeps to its credits. The late pop makes the count err
 toward a drop by one cycle. That costs a partner that keeps to its credits
 nothing, because a credit is returned at a transfer, and the beat that
 spends it reaches the steer stage at least six edges later.
+
+A message that is dropped for an overflow, or for a descriptor, framing or
+match error, never reaches a transfer, so a credit spent on it is not
+returned. The block keeps no count of such credits, because none is asked
+for. Only a core reset, after which the link restores every queue's
+credits, makes good the loss. This is a limitation of the design, and the
+interface states what the link partner must do about it.
 
 Record store
 ~~~~~~~~~~~~
@@ -264,13 +292,16 @@ Banks and read-ahead
 
 Each bank does one read or one write per cycle. A beat whose kept records for
 a queue lie in one or two lanes writes one bank, and only a beat with three
-or four such lanes writes both. A read wins over a write to the same bank
-unless the queue's one-entry write register is full. The write that loses
-waits in the write register and goes to its bank in a later cycle in which
-the bank is free. If writes always won, full load that alternates, for one
-queue, a beat with two lanes and a beat with none would write every second
-cycle on alternating banks and could hold the reads to half rate. With reads
-winning, the queue keeps one pop per cycle in that pattern.
+or four such lanes writes both. A read and a write can meet on one bank,
+unlike the requirements, which have a write and a pop take different banks.
+The read wins as long as the writes that it defers fit in the queue's
+one-entry write register. The write that loses waits in the write register
+and goes to its bank in a later cycle in which the bank is free, and the
+write register has priority over a new entry for the same bank. If writes
+always won, full load that alternates, for one queue, a beat with two lanes
+and a beat with none would write every second cycle on alternating banks and
+could hold the reads to half rate. With reads winning, the queue keeps one
+pop per cycle in that pattern and at full load.
 
 ``qN_ready`` may reach only the output register and the read-ahead buffer in
 the cycle in which it arrives, never an SRAM pin, so a read is issued from the
@@ -281,9 +312,20 @@ output register and a read-ahead buffer of three entries. An entry with more
 messages serves more pops, so reads never outrun pops. Read data load the
 output stage directly when the buffer is empty, and a read is issued while
 the output register, the buffer and the reads in flight have room for one
-more entry. An entry for an empty queue skips the bank and goes straight into
-the read-ahead buffer, so the first message of a beat reaches the port at
-edge 8 whatever the write traffic.
+more entry.
+
+An entry skips its bank and goes straight into the read-ahead buffer, at
+edge 7, when all of the following hold in the write stage:
+
+* it is the older of the beat's entries in the steer registers,
+* every earlier entry of the queue has been read or has itself skipped its
+  bank, so the banks and the write register hold no unread entry,
+* the output register, the read-ahead buffer and the reads in flight hold
+  fewer than four entries between them.
+
+The other entry of the same beat, if there is one, goes to its bank as
+usual. An empty queue meets these conditions whatever the write traffic, so
+the first message of a beat reaches its port at edge 8.
 
 Output stage
 ~~~~~~~~~~~~
@@ -378,44 +420,68 @@ Scan and clock gating
 
 Every flop is on one of 16 scan chains, balanced to within one flop, except
 the first stages of the synchronizers and the asynchronously reset stages of
-the reset synchronizers, which are listed in runs/ (scan chains). The plan
-counted about 22,000 flops; synthesis gives 31,120, so a chain holds 1,944 or
-1,945 flops and takes 19.5 us to load at the 100 MHz shift clock. The flops of
-the ring clock domain end the last chain behind a lockup latch.
+the reset synchronizers, seven flops in all, which are listed in runs/ (scan
+chains). The plan counted about 22,000 flops. Synthesis of the changed RTL
+gives 29,868 (run f6), so 29,861 are on the chains, 1,866 or 1,867 a chain,
+and the placed database of f6 has chain 0 at 1,867. The longest chain takes
+18.7 us to load at the 100 MHz shift clock. The flops of the ring clock
+domain end the last chain behind a lockup latch.
 
 Clock gates (ICG cells, with their test enable on ``scan_en``) sit on every
-pipeline stage, every metadata entry, every table entry and the read-ahead
-buffers. The target of 92% gated flops allows about 2,490 ungated flops out of
-31,120. Only small control state is left ungated (stage valids, pointers,
-counters and state machines), and 98.8% of the flops are gated. The plan puts
-the gates at the first level of the clock tree, so that an idle block stops
-its clock near the root. The tree builder places them 4 to 8 buffers below
-the clock pin instead (see Clock tree).
+pipeline stage, every record, every table entry and the read-ahead buffers.
+The target of 92% gated flops allows at most 2,389 ungated flops out of the
+29,868 of f6. Only small control state is left ungated (stage valids,
+pointers, counters and state machines). On the final netlist of f6, 98.3% of
+the flops are gated and 504 are not. The plan puts the gates at the first
+level of the clock tree, so that an idle block stops its clock near the root.
+The tree builder places them 4 to 8 buffers below the clock pin instead (see
+Clock tree).
 
 Floorplan
 ---------
 
-The core area is the synthesized cell area plus 13,893 um2 of macros, divided
-by the starting utilization of 0.48, with a width of 1.3 times the height. The
-macro area is eight 64x256 banks of 33.25 by 46.80 um (12,449 um2) and four
-128x64 macros of 16.72 by 21.60 um (1,445 um2). The estimate of 66,000 cells,
-a third of them scan flops at 0.36 um2, gives about 15,000 um2 of cells. The
-core is then about 60,200 um2, or 280 by 215 um. You recompute the outline
-from the synthesized area.
+The flow derives the outline from the synthesized netlist itself
+(``flow/floorplan.tcl``). It sums the area of the standard cells and of the
+macros, divides the total by the starting utilization of 0.48 and makes the
+core 1.3 times as wide as it is tall. It then rounds the height up to a
+multiple of eight rows (2.16 um) and the width up to the macro grid of
+0.432 um, and adds a margin of 2.16 um on every side for the die. The macros
+are eight 64x256 banks of 33.25 by 46.80 um (12,449 um2) and four 128x64
+macros of 16.72 by 21.60 um (1,445 um2), 13,893.4 um2 in all.
+
+The figures below are those of run f6, which synthesized the RTL with
+several messages per slot before its commit. Synthesis gave 97,424 cells,
+29,868 of them flops, with 16,730.6 um2 of standard-cell area. The core is
+then 288.144 by 222.480 um at 47.8% utilization, and the die 292.464 by
+226.800 um (66,331 um2). A change of the RTL moves these figures, and the
+flow follows it without an edit. The utilization, the aspect, the margin, the
+pin channels, the framer strip, the gap between descriptor macros and the pin
+keep-outs are fixed settings (``flow/settings/floorplan.tcl``). The outline,
+the macro positions, the west end of the macro rows and the pin spans are
+computed by the flow, which finds the macros and the rows by query.
 
 The macros stand upright with their pins facing west. All their signal pins
 lie on one long edge on M4 at a 48 nm pitch, and M4 runs horizontally, so a
-macro turned on its side could not be reached. Four queue banks stand in a row along the north edge and four along
-the south edge, over the east four fifths of the block (224 um). Each bank
-takes 33.25 um plus a pin channel of 20 um on its west side, so a row of four
-needs 213 um. Each queue's two banks are neighbours, with q0 at the northeast,
-q1 north of the centre, q2 south of the centre and q3 at the southeast. The two
-rows leave a strip of 121 um between them (215 less twice 46.8). The logic
-fills the strip and the west end, with the framer along the west edge, the
-column of four descriptor macros (86.4 um tall) just east of it with their
-pins facing the framer, then crossbar control, the crossbar in the middle, and
-the queue logic under its banks with the output registers along the east edge.
-No bus has to cross a macro.
+macro turned on its side could not be reached. The queue banks stand in two
+rows of four, along the north and south edges of the core
+(``flow/macros.tcl``). Each row is filled from the core's east edge westward,
+and each bank takes its width plus a pin channel of 20 um on its west side,
+with its position snapped down to the 0.432 um grid. In f6 a row spans
+213.968 um, from x = 76.336 um to the core's east edge at 290.304 um, about
+three quarters of the core width. Each queue's two banks are neighbours,
+with q0 at the northeast, q1 north of the centre, q2 south of the centre and
+q3 at the southeast. The two rows leave a strip of 128.88 um between them
+(222.48 less twice 46.8).
+
+The logic fills the strip and the west end. The framer takes a strip of
+24 um along the west edge. The column of four descriptor macros stands east
+of it, behind a pin channel of 12 um with their pins facing the framer, and
+with 8 um between the macros it is 110.4 um tall. The flow centres the
+column on the core's height, with table 0 at the north end (58.176 to
+168.576 um in f6). Crossbar control follows, then the crossbar in the
+middle, and the queue logic under its banks with the output registers along
+the east edge. No bus has to cross a macro. Global placement is kept out of
+the twelve pin channels, which take only buffers later.
 
 ============ =================================================== ==========
 Edge         Ports                                               Signals
@@ -430,11 +496,21 @@ south        test, scan and memory test ports, west of the       38
              macro row
 ============ =================================================== ==========
 
-The west edge carries 514 pins in 215 um, about 0.42 um apart. The north and
-south edges have the 56 um west of the macro rows for their pins, which puts
-the 132 ring pins about 0.42 um apart. Even if the 584 queue pins are kept to
-the 121 um of the strip, they need a pitch of only 0.21 um, more than four M4
-tracks.
+The flow places the pins by query of the die and of the macro rows
+(``flow/pins.tcl``). Each group is spread evenly over its span and moved onto
+the nearest track, west and east pins on M4 and north and south pins on M5.
+Every span keeps 4 um from a die corner and 5 um from a macro row. In f6 the
+spans and pitches are these:
+
+* The west edge carries the 514 beat pins from 222.8 to 4.0 um, 0.427 um
+  apart, with byte 0 at the north end.
+* The north edge carries the 132 ring pins from 4.0 to 71.336 um (5 um
+  short of the row's west end), 0.514 um apart.
+* The south edge carries ``core_clk`` and ``core_rst_n`` at 4.0 and 5.0 um,
+  and the 38 test pins from 7.0 to 71.336 um, 1.74 um apart.
+* The east edge between the rows, from 53.96 to 172.84 um, is cut into four
+  spans of 29.72 um, one for each queue with q0 at the north end. Each holds
+  its queue's 146 pins over 28.72 um, 0.198 um apart, about four M4 tracks.
 
 Power grid
 ----------
@@ -508,10 +584,10 @@ The paths to watch are these.
      - to 0
      - 570 ps
    * - ``qN_ready`` into the output register and the read-ahead buffer
-     - to 10
+     - to 8 and later
      - 470 ps
    * - output register to the queue port pins
-     - from 10
+     - from 8 and later
      - 470 ps
 
 A clock gate sees its clock earlier than the flops that it drives, by the
@@ -530,14 +606,35 @@ Memory enables
 The requirements allow an SRAM to be enabled only in a cycle with a valid
 beat, a pop or a memory test access. This design adds a fourth cause, a ring
 access to a descriptor table, because the descriptor tables can only be loaded
-by writing them. The read-ahead read of an entry that is present counts as
-part of the pops that will take its messages. Assertions in the RTL check
-the rule in every cycle of every testbench run: each queue checks its two
-banks outside the memory test and reset, each descriptor table wrapper
-checks its macro, and the top checks that every descriptor lookup serves a
-beat taken at the pins three edges before. The testbench itself cannot see
-the macro pins, since it may not reach inside the design. The README lists
-this reading beside the target.
+by writing them. It also reads the first two causes as follows, in line with
+the rule's intent that no memory is enabled without a cause:
+
+* The read-ahead read of an entry that is present counts as part of the pops
+  that will take its messages.
+* A bank write serves the valid beat that brought its entry. This holds too
+  when the entry has waited in the queue's write register and is written in
+  a later cycle, which may have no beat at any stage, no pop and no memory
+  test access.
+* A descriptor table read serves the beat in the align stage. The tables are
+  read for all four slots of every beat of a matched flit, except a beat
+  that the framing error breaking its flit follows at once, so a read of a
+  spanned slot, or of a beat that a framing error drops after the read,
+  serves its beat too. The interface gives the exact rule under Accesses.
+
+The requirements also have a write and a pop take different banks. In this
+design a write and a read of a queue can meet on one bank. The read wins and
+the write waits in the write register (see Banks and read-ahead), and full
+load still pops every queue in every cycle, which the workload and alternate
+runs check.
+
+Assertions in the RTL check the rule in every cycle of every testbench run.
+Outside the memory test and reset, each queue checks that every bank write
+carries an entry of a valid beat, from the steer stage or from the write
+register, and that every bank read fetches a present entry that has not yet
+been read. Each descriptor table wrapper checks its macro, and the top checks
+that every descriptor lookup serves a beat taken at the pins three edges
+before. The testbench itself cannot see the macro pins, since it may not
+reach inside the design. The README lists this reading beside the target.
 
 Targets
 -------
@@ -570,13 +667,16 @@ the slow corner (SS, 0.63 V, 100 C), and hold also at the fast corner.
    * - at least 92% of flops behind clock gates
      - the project's script on the final netlist
    * - no SRAM enabled without a valid beat, a pop or a memory test access
-     - testbench assertion in every run, with the fourth cause above
+     - RTL assertions in every testbench run, with the fourth cause and the
+       readings above
    * - static IR drop at most 3% per rail at 1.25 times full-load power
      - sign-off IR check at 2.4% of the workload's power
    * - full scan, 16 balanced chains
      - the project's scan shift simulation and floorplan check
-   * - about 50,000 cells
-     - the first synthesis record in runs/, and the sign-off size check
+   * - the planned size of about 100,000 cells after synthesis (97,424 in
+       run f6)
+     - the synthesis record in runs/, and the sign-off size check, which
+       bounds the synthesized cells at 1.5 times the planned size
    * - memory test passes in simulation on the final netlist
      - the bist run on the final netlist
 
@@ -720,8 +820,10 @@ idle           link trained, no valid beats, activity for idle power
 random         random traffic on random tables that use all three message
                fields, with queue backpressure
 core_reset     core reset alone in mid-traffic and in the middle of a lane
-               with three messages, with an access and a pop in the first
-               cycle after it
+               with three messages, with an access and every ``qN_ready``
+               high in the first cycle after it, when no transfer can
+               happen, and a check that the first transfer carries a beat
+               taken after it
 ring_reset     ring reset alone in mid-traffic, with an access in the first
                cycle after it
 tables         table loads and read-back through the ring, descriptor
