@@ -2,9 +2,20 @@
 package flp_model_pkg;
 
   localparam int QUEUE_COUNT = 4;
-  localparam int QUEUE_ENTRIES = 128;
+  localparam int QUEUE_RECORDS = 128;
   localparam int FLIT_BYTES = 256;
+  localparam int LANE_BYTES = 16;
+  localparam int FIELD_COUNT = 3;
   localparam int COUNTER_MAX = 16'hFFFF;
+
+  // Descriptor error rules, one bit each in a rule mask
+  localparam int RULE_LENGTH = 0;
+  localparam int RULE_WINDOW = 1;
+  localparam int RULE_FLIT_END = 2;
+  localparam int RULE_GAP = 3;
+  localparam int RULE_ORDER = 4;
+  localparam int RULE_LANE = 5;
+  localparam int RULE_COUNT = 6;
 
   // Ring word fields
   localparam int OPCODE_READ = 0;
@@ -51,13 +62,22 @@ package flp_model_pkg;
     logic [7:0] offset;
     int queue;
     int length;
+    int start;
     int beat;
     int slot;
+    int field;
     int flit_number;
     int beat_edge;
     bit empty_queue;
-    bit entry_last;
   } flp_message_t;
+
+  // One 21-bit message field of a descriptor
+  typedef struct {
+    int length;
+    int offset;
+    int action;
+    int queue;
+  } flp_field_t;
 
   // Address helpers
   function automatic logic [15:0] match_address(int entry, int word);
@@ -73,17 +93,86 @@ package flp_model_pkg;
   endfunction
 
   // Descriptor encoding
-  function automatic logic [63:0] make_descriptor(bit valid, int queue, int action, int offset,
-                                                  int length, bit span);
-    logic [63:0] word;
-    word = '0;
-    word[0] = valid;
-    word[2:1] = 2'(queue);
-    word[10:3] = 8'(action);
-    word[16:11] = 6'(offset);
-    word[21:17] = 5'(length);
-    word[22] = span;
-    return word;
+  function automatic logic [20:0] make_field(int queue, int action, int offset, int length);
+    logic [20:0] field;
+    field[4:0] = 5'(length);
+    field[10:5] = 6'(offset);
+    field[18:11] = 8'(action);
+    field[20:19] = 2'(queue);
+    return field;
+  endfunction
+
+  function automatic logic [63:0] make_descriptor(logic [20:0] field0, logic [20:0] field1 = '0,
+                                                  logic [20:0] field2 = '0, bit span = 0);
+    return {span, field2, field1, field0};
+  endfunction
+
+  // Descriptor with one message in field 0
+  function automatic logic [63:0] single_descriptor(int queue, int action, int offset, int length,
+                                                    bit span = 0);
+    return make_descriptor(make_field(queue, action, offset, length), '0, '0, span);
+  endfunction
+
+  function automatic flp_field_t descriptor_field(logic [63:0] word, int f);
+    flp_field_t field;
+    logic [20:0] bits;
+    bits = word[21*f +: 21];
+    field.length = int'(bits[4:0]);
+    field.offset = int'(bits[10:5]);
+    field.action = int'(bits[18:11]);
+    field.queue = int'(bits[20:19]);
+    return field;
+  endfunction
+
+  // Error rules that a descriptor breaks in the slot at realigned byte base
+  // A good or an empty descriptor breaks none.
+  function automatic logic [RULE_COUNT-1:0] descriptor_rules(logic [63:0] word, int window,
+                                                             int shift, int base);
+    logic [RULE_COUNT-1:0] rules;
+    flp_field_t field[FIELD_COUNT];
+    bit used[FIELD_COUNT];
+    rules = '0;
+    for (int f = 0; f < FIELD_COUNT; f++) begin
+      field[f] = descriptor_field(word, f);
+      used[f] = field[f].length != 0;
+    end
+    for (int f = 0; f < FIELD_COUNT; f++) begin
+      if (!used[f]) begin
+        continue;
+      end
+      if (field[f].length > LANE_BYTES) begin
+        rules[RULE_LENGTH] = 1'b1;
+      end
+      if (field[f].offset + field[f].length > window) begin
+        rules[RULE_WINDOW] = 1'b1;
+      end
+      if (shift + base + field[f].offset + field[f].length > FLIT_BYTES) begin
+        rules[RULE_FLIT_END] = 1'b1;
+      end
+      if (f == 0) begin
+        continue;
+      end
+      if (!used[f-1]) begin
+        rules[RULE_GAP] = 1'b1;
+      end else if (field[f].offset < field[f-1].offset + field[f-1].length) begin
+        rules[RULE_ORDER] = 1'b1;
+      end
+      if (field[f].offset + field[f].length > field[0].offset + LANE_BYTES) begin
+        rules[RULE_LANE] = 1'b1;
+      end
+    end
+    return rules;
+  endfunction
+
+  function automatic string rule_name(int rule);
+    case (rule)
+      RULE_LENGTH: return "length above 16";
+      RULE_WINDOW: return "past the window";
+      RULE_FLIT_END: return "past the flit";
+      RULE_GAP: return "after an empty field";
+      RULE_ORDER: return "before the end of the field before";
+      default: return "past the lane";
+    endcase
   endfunction
 
   // Ring word encoding
@@ -101,9 +190,9 @@ package flp_model_pkg;
   endfunction
 
   function automatic string message_text(flp_message_t message);
-    return $sformatf("flit %0d beat %0d slot %0d action %02h offset %0d length %0d data %032h",
-                     message.flit_number, message.beat, message.slot, message.action,
-                     message.offset, message.length, message.data);
+    return $sformatf("flit %0d beat %0d slot %0d field %0d start %0d length %0d action %02h offset %0d data %032h",
+                     message.flit_number, message.beat, message.slot, message.field, message.start,
+                     message.length, message.action, message.offset, message.data);
   endfunction
 
   // Result of parsing one whole flit
@@ -116,6 +205,10 @@ package flp_model_pkg;
     bit unknown_table;
     int queue_messages[QUEUE_COUNT];
     flp_message_t messages[$];
+    int rule_alone[RULE_COUNT];
+    int multiple_rules;
+    int empty_spans;
+    int error_spans;
   endclass
 
   class flp_model;
@@ -159,11 +252,18 @@ package flp_model_pkg;
 
     // Queues
     flp_message_t expected[QUEUE_COUNT][$];
-    int entries[QUEUE_COUNT];
+    int records[QUEUE_COUNT];
     int last_transfer_edge[QUEUE_COUNT];
-    int dropped_entries[QUEUE_COUNT];
+    int dropped_messages[QUEUE_COUNT];
     int delivered[QUEUE_COUNT];
     bit table_fault;
+
+    // Descriptor cases seen in committed flits, and messages delivered by field
+    int delivered_fields[FIELD_COUNT];
+    int rule_alone[RULE_COUNT];
+    int multiple_rules;
+    int empty_spans;
+    int error_spans;
 
     function new(int window_bytes);
       window = window_bytes;
@@ -196,6 +296,15 @@ package flp_model_pkg;
       first_shift = 0;
       framed_flits = 0;
       table_fault = 0;
+      for (int r = 0; r < RULE_COUNT; r++) begin
+        rule_alone[r] = 0;
+      end
+      for (int f = 0; f < FIELD_COUNT; f++) begin
+        delivered_fields[f] = 0;
+      end
+      multiple_rules = 0;
+      empty_spans = 0;
+      error_spans = 0;
       core_reset();
       bist_done = 0;
       bist_fail = 0;
@@ -206,9 +315,9 @@ package flp_model_pkg;
     function void core_reset();
       for (int q = 0; q < QUEUE_COUNT; q++) begin
         expected[q].delete();
-        entries[q] = 0;
+        records[q] = 0;
         last_transfer_edge[q] = -1000;
-        dropped_entries[q] = 0;
+        dropped_messages[q] = 0;
         delivered[q] = 0;
       end
       for (int i = 0; i < 16; i++) begin
@@ -279,6 +388,12 @@ package flp_model_pkg;
       for (int q = 0; q < QUEUE_COUNT; q++) begin
         result.queue_messages[q] = 0;
       end
+      for (int r = 0; r < RULE_COUNT; r++) begin
+        result.rule_alone[r] = 0;
+      end
+      result.multiple_rules = 0;
+      result.empty_spans = 0;
+      result.error_spans = 0;
       result.matched = matched;
       result.entry = entry;
       if (!result.matched) begin
@@ -301,12 +416,8 @@ package flp_model_pkg;
         logic [3:0] format;
         logic [6:0] address;
         logic [63:0] word;
-        bit valid;
-        int queue;
-        int offset;
-        int length;
-        bit span;
-        bit error;
+        logic [RULE_COUNT-1:0] rules;
+        flp_field_t field[FIELD_COUNT];
         beat = m / 4;
         slot = m % 4;
         base = 64 * beat + 16 * slot;
@@ -322,54 +433,60 @@ package flp_model_pkg;
           result.unknown_table = 1;
         end
         word = descriptor[slot][address];
-        valid = word[0];
-        queue = int'(word[2:1]);
-        offset = int'(word[16:11]);
-        length = int'(word[21:17]);
-        span = word[22];
-        if (!valid) begin
-          continue;
+
+        // Span whatever the fields hold
+        spanned = word[63];
+        for (int f = 0; f < FIELD_COUNT; f++) begin
+          field[f] = descriptor_field(word, f);
         end
-        spanned = span;
 
         // Check the descriptor rules
-        error = 0;
-        if (length == 0 || length > 16) begin
-          error = 1;
-        end
-        if (offset + length > window) begin
-          error = 1;
-        end
-        if (word[63:23] != '0) begin
-          error = 1;
-        end
-        if (result.shift + base + offset + length > FLIT_BYTES) begin
-          error = 1;
-        end
-        if (error) begin
+        rules = descriptor_rules(word, window, result.shift, base);
+        if (rules != '0) begin
           result.descriptor_errors++;
+          for (int r = 0; r < RULE_COUNT; r++) begin
+            if (rules == (RULE_COUNT'(1) << r)) begin
+              result.rule_alone[r]++;
+            end
+          end
+          if ($countones(rules) > 1) begin
+            result.multiple_rules++;
+          end
+          if (word[63]) begin
+            result.error_spans++;
+          end
+          continue;
+        end
+        if (field[0].length == 0) begin
+          if (word[63]) begin
+            result.empty_spans++;
+          end
           continue;
         end
 
-        // Cut the message out of the window
-        begin
+        // One record for each field in use, all cut from the lane of field 0
+        for (int f = 0; f < FIELD_COUNT; f++) begin
           flp_message_t message;
-          message.data = '0;
-          for (int b = 0; b < length; b++) begin
-            message.data[8*b +: 8] = realigned(result.shift, base + offset + b);
+          if (field[f].length == 0) begin
+            break;
           end
-          message.action = word[10:3];
-          message.offset = 8'(result.shift + base + offset);
-          message.queue = queue;
-          message.length = length;
+          message.data = '0;
+          for (int b = 0; b < field[f].length; b++) begin
+            message.data[8*b +: 8] = realigned(result.shift, base + field[f].offset + b);
+          end
+          message.action = 8'(field[f].action);
+          message.offset = 8'(result.shift + base + field[f].offset);
+          message.queue = field[f].queue;
+          message.length = field[f].length;
+          message.start = field[f].offset - field[0].offset;
           message.beat = beat;
           message.slot = slot;
+          message.field = f;
           message.flit_number = 0;
           message.beat_edge = 0;
           message.empty_queue = 0;
-          message.entry_last = 0;
           result.messages.push_back(message);
-          result.queue_messages[queue]++;
+          result.queue_messages[message.queue]++;
         end
       end
       return result;
@@ -426,7 +543,7 @@ package flp_model_pkg;
       end
     endfunction
 
-    // Queue the messages of a whole flit, paired into entries
+    // Queue the records of a whole flit, dropping those past 128 held
     function void commit(flp_flit_result result);
       flit_count++;
       if (!result.matched) begin
@@ -439,35 +556,30 @@ package flp_model_pkg;
       for (int e = 0; e < result.descriptor_errors; e++) begin
         descriptor_errors = saturate(descriptor_errors);
       end
-      for (int j = 0; j < 4; j++) begin
-        for (int q = 0; q < QUEUE_COUNT; q++) begin
-          flp_message_t beat_messages[$];
-          foreach (result.messages[i]) begin
-            if (result.messages[i].beat == j && result.messages[i].queue == q) begin
-              beat_messages.push_back(result.messages[i]);
-            end
-          end
-          for (int first = 0; first < beat_messages.size(); first += 2) begin
-            int last;
-            last = (first + 1 < beat_messages.size()) ? first + 1 : first;
-            if (entries[q] >= QUEUE_ENTRIES) begin
-              overflow[q] = 1'b1;
-              dropped_entries[q]++;
-              continue;
-            end
-            entries[q]++;
-            for (int i = first; i <= last; i++) begin
-              flp_message_t message;
-              message = beat_messages[i];
-              message.flit_number = flit_count;
-              message.beat_edge = beat_edges[j];
-              message.empty_queue = (expected[q].size() == 0)
-                                    && (last_transfer_edge[q] <= beat_edges[j]);
-              message.entry_last = (i == last);
-              expected[q].push_back(message);
-            end
-          end
+      for (int r = 0; r < RULE_COUNT; r++) begin
+        rule_alone[r] += result.rule_alone[r];
+      end
+      multiple_rules += result.multiple_rules;
+      empty_spans += result.empty_spans;
+      error_spans += result.error_spans;
+
+      // Messages are in beat, slot and field order already
+      foreach (result.messages[i]) begin
+        flp_message_t message;
+        int q;
+        message = result.messages[i];
+        q = message.queue;
+        if (records[q] >= QUEUE_RECORDS) begin
+          overflow[q] = 1'b1;
+          dropped_messages[q]++;
+          continue;
         end
+        records[q]++;
+        message.flit_number = flit_count;
+        message.beat_edge = beat_edges[message.beat];
+        message.empty_queue = (expected[q].size() == 0)
+                              && (last_transfer_edge[q] <= message.beat_edge);
+        expected[q].push_back(message);
       end
     endfunction
 
@@ -481,10 +593,9 @@ package flp_model_pkg;
       end
       head = expected[q].pop_front();
       delivered[q]++;
+      delivered_fields[head.field]++;
       last_transfer_edge[q] = edge_number;
-      if (head.entry_last) begin
-        entries[q]--;
-      end
+      records[q]--;
       if (data !== head.data || action !== head.action || offset !== head.offset) begin
         return $sformatf("q%0d message %0d mismatch: got action %02h offset %0d data %032h, expected %s",
                          q, delivered[q], action, offset, data, message_text(head));
