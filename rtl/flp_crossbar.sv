@@ -6,20 +6,15 @@ module flp_crossbar #(
   input  logic                           reset,
   input  logic                           scan_en,
 
-  // Selects from crossbar control
+  // Selects and records from crossbar control
   input  logic [8*(48+WINDOW)-1:0]       select_window,
   input  logic [64*$clog2(WINDOW)-1:0]   select_source,
-  input  logic [63:0]                    select_byte_valid,
-  input  logic [3:0]                     select_lane_valid,
-  input  logic [7:0]                     select_lane_queue,
-  input  logic [31:0]                    select_lane_action,
-  input  logic [31:0]                    select_lane_offset,
+  input  logic [11:0]                    select_record_valid,
+  input  logic [12*27-1:0]               select_record,
 
-  // Lanes to the queues
-  output logic [3:0]                     lane_valid,
-  output logic [7:0]                     lane_queue,
-  output logic [31:0]                    lane_action,
-  output logic [31:0]                    lane_offset,
+  // Lanes and records to the queues
+  output logic [11:0]                    record_valid,
+  output logic [12*27-1:0]               record,
   output logic [511:0]                   lane_data
 );
 
@@ -42,34 +37,39 @@ module flp_crossbar #(
         end
       end
 
-      assign picked[8*(16*k+b) +: 8] = chosen & {8{select_byte_valid[16*k+b]}};
+      assign picked[8*(16*k+b) +: 8] = chosen;
     end
   end
 
-  // Lane register
-  logic lane_clk;
-
+  // Lane registers
   always_ff @(posedge clk) begin
     if (reset) begin
-      lane_valid <= 4'd0;
+      record_valid <= 12'd0;
     end else begin
-      lane_valid <= select_lane_valid;
+      record_valid <= select_record_valid;
     end
   end
 
-  flp_clock_gate u_lane_gate (
-    .clk         (clk),
-    .enable      (|select_lane_valid),
-    .reset       (reset),
-    .test_enable (scan_en),
-    .gated_clk   (lane_clk)
-  );
+  for (genvar k = 0; k < 4; k++) begin : g_lane_register
+    logic            lane_clk;
+    logic [3*27-1:0] held_record;
+    logic [127:0]    held_data;
 
-  always_ff @(posedge lane_clk) begin
-    lane_queue  <= select_lane_queue;
-    lane_action <= select_lane_action;
-    lane_offset <= select_lane_offset;
-    lane_data   <= picked;
+    flp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (|select_record_valid[3*k +: 3]),
+      .reset       (reset),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      held_record <= select_record[3*27*k +: 3*27];
+      held_data   <= picked[128*k +: 128];
+    end
+
+    assign record[3*27*k +: 3*27]  = held_record;
+    assign lane_data[128*k +: 128] = held_data;
   end
 
 endmodule

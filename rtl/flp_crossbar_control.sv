@@ -19,13 +19,11 @@ module flp_crossbar_control #(
   // Byte selects, output byte 16k+b at [16k+b]
   output logic [8*(48+WINDOW)-1:0]       select_window,
   output logic [64*$clog2(WINDOW)-1:0]   select_source,
-  output logic [63:0]                    select_byte_valid,
 
-  // Lane information
-  output logic [3:0]                     select_lane_valid,
-  output logic [7:0]                     select_lane_queue,
-  output logic [31:0]                    select_lane_action,
-  output logic [31:0]                    select_lane_offset,
+  // Message records, record 3k+f for field f of slot k, each
+  // {queue, action, flit offset, start, length}
+  output logic [11:0]                    select_record_valid,
+  output logic [12*27-1:0]               select_record,
 
   // Descriptor errors of the beat
   output logic [2:0]                     descriptor_errors
@@ -63,61 +61,72 @@ module flp_crossbar_control #(
     describe_window <= align_window;
   end
 
-  // Split the descriptors
-  logic            beat_live;
-  logic [3:0]      entry_valid;
-  logic [3:0][1:0] entry_queue;
-  logic [3:0][7:0] entry_action;
-  logic [3:0][5:0] entry_offset;
-  logic [3:0][4:0] entry_length;
-  logic [3:0]      entry_span;
-  logic [3:0]      entry_reserved;
+  // Split the descriptors into message fields
+  logic                 beat_live;
+  logic [3:0][2:0]      field_used;
+  logic [3:0][2:0][1:0] field_queue;
+  logic [3:0][2:0][7:0] field_action;
+  logic [3:0][2:0][5:0] field_offset;
+  logic [3:0][2:0][4:0] field_length;
+  logic [3:0]           entry_span;
 
   assign beat_live = describe_good & ~describe_kill;
 
-  for (genvar k = 0; k < 4; k++) begin : g_field
-    assign entry_valid[k]    = descriptors[64*k];
-    assign entry_queue[k]    = descriptors[64*k+1 +: 2];
-    assign entry_action[k]   = descriptors[64*k+3 +: 8];
-    assign entry_offset[k]   = descriptors[64*k+11 +: 6];
-    assign entry_length[k]   = descriptors[64*k+17 +: 5];
-    assign entry_span[k]     = descriptors[64*k+22];
-    assign entry_reserved[k] = |descriptors[64*k+23 +: 41];
+  for (genvar k = 0; k < 4; k++) begin : g_slot
+    for (genvar f = 0; f < 3; f++) begin : g_field
+      assign field_length[k][f] = descriptors[64*k+21*f +: 5];
+      assign field_offset[k][f] = descriptors[64*k+21*f+5 +: 6];
+      assign field_action[k][f] = descriptors[64*k+21*f+11 +: 8];
+      assign field_queue[k][f]  = descriptors[64*k+21*f+19 +: 2];
+      assign field_used[k][f]   = field_length[k][f] != 5'd0;
+    end
+    assign entry_span[k] = descriptors[64*k+63];
   end
 
-  // Mark the slots that a message before them covers
+  // Mark the slots that a descriptor before them spans
   logic       span_carry;
   logic [3:0] spanned;
 
   assign spanned[0] = span_carry;
 
   for (genvar k = 1; k < 4; k++) begin : g_spanned
-    assign spanned[k] = ~spanned[k-1] & entry_valid[k-1] & entry_span[k-1];
+    assign spanned[k] = ~spanned[k-1] & entry_span[k-1];
   end
 
   // Check each descriptor
   // Keep the sums behind the macro at six bits. A length above 16 or an
-  // offset past the window fails by itself, so a good message ends below 64.
-  logic [3:0]      active;
-  logic [3:0]      faulty;
-  logic [3:0]      message;
-  logic [3:0][7:0] slot_base;
-  logic [3:0][5:0] slot_room;
-  logic [3:0][5:0] message_end;
+  // offset past the window fails by itself, so a good field ends below 64.
+  logic [3:0]           active;
+  logic [3:0]           faulty;
+  logic [3:0]           good;
+  logic [3:0][7:0]      slot_base;
+  logic [3:0][5:0]      slot_room;
+  logic [3:0][6:0]      lane_end;
+  logic [3:0][2:0][5:0] field_end;
+  logic [3:0][2:0]      field_bad;
+  logic [3:0]           order_bad;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      slot_base[k]   = {describe_index, 2'(k), describe_shift};
-      slot_room[k]   = (slot_base[k] < 8'd193) ? 6'd63 : 6'(9'd256 - {1'b0, slot_base[k]});
-      message_end[k] = entry_offset[k] + {1'b0, entry_length[k]};
-      active[k]      = beat_live & entry_valid[k] & ~spanned[k];
-      faulty[k]      = (entry_length[k] == 5'd0)
-                     | (entry_length[k] > 5'd16)
-                     | (entry_offset[k] >= 6'(WINDOW))
-                     | (message_end[k] > 6'(WINDOW))
-                     | (message_end[k] > slot_room[k])
-                     | entry_reserved[k];
-      message[k]     = active[k] & ~faulty[k];
+      slot_base[k] = {describe_index, 2'(k), describe_shift};
+      slot_room[k] = (slot_base[k] < 8'd193) ? 6'd63 : 6'(9'd256 - {1'b0, slot_base[k]});
+      lane_end[k]  = {1'b0, field_offset[k][0]} + 7'd16;
+      for (int f = 0; f < 3; f++) begin
+        field_end[k][f] = field_offset[k][f] + {1'b0, field_length[k][f]};
+        field_bad[k][f] = field_used[k][f]
+                        & ((field_length[k][f] > 5'd16)
+                         | (field_offset[k][f] >= 6'(WINDOW))
+                         | (field_end[k][f] > 6'(WINDOW))
+                         | (field_end[k][f] > slot_room[k])
+                         | ({1'b0, field_end[k][f]} > lane_end[k]));
+      end
+      order_bad[k] = (field_used[k][1] & ~field_used[k][0])
+                   | (field_used[k][2] & ~field_used[k][1])
+                   | (field_used[k][1] & (field_offset[k][1] < field_end[k][0]))
+                   | (field_used[k][2] & (field_offset[k][2] < field_end[k][1]));
+      active[k]    = beat_live & ~spanned[k];
+      faulty[k]    = (|field_bad[k]) | order_bad[k];
+      good[k]      = active[k] & ~faulty[k];
     end
   end
 
@@ -126,32 +135,37 @@ module flp_crossbar_control #(
     if (reset) begin
       span_carry <= 1'b0;
     end else begin
-      span_carry <= beat_live & ~spanned[3] & entry_valid[3] & entry_span[3]
-                  & (describe_index != 2'd3);
+      span_carry <= beat_live & ~spanned[3] & entry_span[3] & (describe_index != 2'd3);
     end
   end
 
-  // Work out the source of every output byte
-  // The byte valids leave out the descriptor checks to stay off the macro
-  // path. The queues never read a lane without a message.
+  // Take each lane from field 0's offset
   logic [63:0][INDEX_BITS-1:0] source;
-  logic [63:0]                 byte_valid;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       for (int b = 0; b < 16; b++) begin
-        source[16*k+b]     = INDEX_BITS'(entry_offset[k] + 6'(b));
-        byte_valid[16*k+b] = entry_length[k] > 5'(b);
+        source[16*k+b] = INDEX_BITS'(field_offset[k][0] + 6'(b));
       end
     end
   end
 
-  // Work out the flit offset of every lane
-  logic [31:0] lane_offset;
+  // Form a record for every field
+  // The records sit beside the selects, so the descriptor checks reach only
+  // the record valids.
+  logic [11:0]      record_valid;
+  logic [11:0][26:0] record;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      lane_offset[8*k +: 8] = slot_base[k] + {2'b00, entry_offset[k]};
+      for (int f = 0; f < 3; f++) begin
+        record_valid[3*k+f] = good[k] & field_used[k][f];
+        record[3*k+f]       = {field_queue[k][f],
+                               field_action[k][f],
+                               slot_base[k] + {2'b00, field_offset[k][f]},
+                               4'(field_offset[k][f] - field_offset[k][0]),
+                               field_length[k][f]};
+      end
     end
   end
 
@@ -161,11 +175,11 @@ module flp_crossbar_control #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      select_lane_valid <= 4'd0;
-      select_errors     <= 4'd0;
+      select_record_valid <= 12'd0;
+      select_errors       <= 4'd0;
     end else begin
-      select_lane_valid <= message;
-      select_errors     <= active & faulty;
+      select_record_valid <= record_valid;
+      select_errors       <= active & faulty;
     end
   end
 
@@ -178,12 +192,9 @@ module flp_crossbar_control #(
   );
 
   always_ff @(posedge select_clk) begin
-    select_window      <= describe_window;
-    select_source      <= source;
-    select_byte_valid  <= byte_valid;
-    select_lane_queue  <= entry_queue;
-    select_lane_action <= entry_action;
-    select_lane_offset <= lane_offset;
+    select_window <= describe_window;
+    select_source <= source;
+    select_record <= record;
   end
 
   // Count the faulty descriptors after the register, off the macro path

@@ -2,50 +2,46 @@
 module flp_queue #(
   parameter int QUEUE_ID = 0
 ) (
-  input  logic         clk,
-  input  logic         reset,
-  input  logic         mask_n,
-  input  logic         scan_en,
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               mask_n,
+  input  logic               scan_en,
 
-  // Lanes from the crossbar
-  input  logic [3:0]   lane_valid,
-  input  logic [7:0]   lane_queue,
-  input  logic [31:0]  lane_action,
-  input  logic [31:0]  lane_offset,
-  input  logic [511:0] lane_data,
+  // Lanes and message records from the crossbar
+  input  logic [11:0]        record_valid,
+  input  logic [12*27-1:0]   record,
+  input  logic [511:0]       lane_data,
 
   // Port
-  output logic         q_valid,
-  input  logic         q_ready,
-  output logic [127:0] q_data,
-  output logic [7:0]   q_action,
-  output logic [7:0]   q_offset,
-  output logic         overflow,
+  output logic               q_valid,
+  input  logic               q_ready,
+  output logic [127:0]       q_data,
+  output logic [7:0]         q_action,
+  output logic [7:0]         q_offset,
+  output logic               overflow,
 
   // Memory test
-  input  logic         bist_mode,
-  input  logic         bist_enable,
-  input  logic         bist_write,
-  input  logic [6:0]   bist_address,
-  input  logic         bist_data,
-  input  logic         bist_check,
-  input  logic         bist_expect,
-  input  logic         bist_clear,
-  output logic [1:0]   bist_fail
+  input  logic               bist_mode,
+  input  logic               bist_enable,
+  input  logic               bist_write,
+  input  logic [6:0]         bist_address,
+  input  logic               bist_data,
+  input  logic               bist_check,
+  input  logic               bist_expect,
+  input  logic               bist_clear,
+  output logic [1:0]         bist_fail
 );
 
-  // Only the second lane's mask bit is stored, because the first lane of an
-  // entry is always in use.
+  // A record marks the last message of its lane and of its entry, which
+  // stands in for the entry's lane mask.
   typedef struct packed {
-    logic        pair;
-    logic [15:0] action;
-    logic [15:0] offset;
-  } metadata_t;
-
-  typedef struct packed {
-    metadata_t    metadata;
-    logic [255:0] data;
-  } entry_t;
+    logic       last_lane;
+    logic       last_entry;
+    logic [3:0] start;
+    logic [4:0] length;
+    logic [7:0] action;
+    logic [7:0] offset;
+  } record_t;
 
   typedef struct packed {
     logic [7:0]   action;
@@ -61,21 +57,27 @@ module flp_queue #(
   logic [7:0] read_ptr;
   logic [7:0] free_ptr;
 
+  // Record pointers, one bit wider than the index
+  logic [7:0] record_allocate_ptr;
+  logic [7:0] record_stage_ptr;
+  logic [7:0] record_head_ptr;
+  logic [7:0] record_free_ptr;
+
   // Next address to read in each bank, kept beside read_ptr
   logic [5:0] read_address [2];
-  logic [5:0] offset_address [2];
 
   // Read side state
-  logic       out_valid;
-  logic       out_second_left;
-  message_t   out_message;
-  message_t   out_second;
-  logic [1:0] buffer_head;
-  logic [1:0] buffer_count;
-  entry_t     buffer_entry [3];
-  logic [1:0] pending_valid;
-  logic       pending_first;
-  metadata_t      pending_metadata [2];
+  logic         out_valid;
+  message_t     out_message;
+  logic         out_last_lane;
+  logic         out_last_entry;
+  logic         out_lane;
+  logic [255:0] out_entry;
+  logic [1:0]   buffer_head;
+  logic [1:0]   buffer_count;
+  logic [255:0] buffer_entry [3];
+  logic [1:0]   pending_valid;
+  logic         pending_first;
 
   // Write register
   logic         hold_valid;
@@ -83,9 +85,16 @@ module flp_queue #(
   logic [255:0] hold_data;
 
   // Steer registers, slot p holds the entry with index parity p
-  logic [1:0] steer_valid;
-  entry_t     steer_entry [2];
-  logic [5:0] steer_address [2];
+  logic [1:0]   steer_valid;
+  logic [255:0] steer_entry [2];
+  logic [5:0]   steer_address [2];
+
+  // Record slots of the write stage, slot j for record bank j
+  logic [15:0]  slot_valid;
+  record_t      slot_record [16];
+
+  // Record store, record 16r+j in row r of bank j
+  record_t      records [128];
 
   // Bank ports
   logic         bank_enable     [2];
@@ -98,7 +107,51 @@ module flp_queue #(
   // Steer
   // ---------------------------------------------------------------------
 
-  // Pick this queue's lanes
+  // Unpack the incoming records
+  logic [11:0]      incoming_hit;
+  logic [11:0][1:0] incoming_queue;
+  record_t          incoming [12];
+
+  always_comb begin
+    for (int i = 0; i < 12; i++) begin
+      incoming_queue[i]         = record[27*i+25 +: 2];
+      incoming[i].last_lane     = 1'b0;
+      incoming[i].last_entry    = 1'b0;
+      incoming[i].action        = record[27*i+17 +: 8];
+      incoming[i].offset        = record[27*i+9 +: 8];
+      incoming[i].start         = record[27*i+5 +: 4];
+      incoming[i].length        = record[27*i +: 5];
+      incoming_hit[i]           = record_valid[i] && incoming_queue[i] == QUEUE_CODE;
+    end
+  end
+
+  // Keep this queue's messages in order while 128 records are not exceeded
+  // Pops count one cycle late, and the records of the write stage count.
+  // Each rank and the total are counted on their own, to keep the adders
+  // out of one long chain.
+  logic [7:0]       record_count;
+  logic [7:0]       record_room;
+  logic [11:0][3:0] record_rank;
+  logic [3:0]       hit_total;
+  logic [11:0]      kept;
+  logic [4:0]       kept_count;
+  logic             dropped;
+
+  assign record_count = record_allocate_ptr - record_free_ptr;
+  assign record_room  = 8'd128 - record_count;
+  assign hit_total    = 4'($countones(incoming_hit));
+  assign kept_count   = {4'd0, hit_total} < record_room ? {1'b0, hit_total} : record_room[4:0];
+
+  always_comb begin
+    for (int i = 0; i < 12; i++) begin
+      record_rank[i] = 4'($countones(incoming_hit & ((12'd1 << i) - 12'd1)));
+      kept[i]        = incoming_hit[i] && {4'd0, record_rank[i]} < record_room;
+    end
+  end
+
+  assign dropped = (incoming_hit & ~kept) != 12'd0;
+
+  // Find the lanes that keep a message, and their order
   logic [3:0] lane_hit;
   logic [1:0] lane_rank [4];
   logic [2:0] hit_count;
@@ -106,44 +159,96 @@ module flp_queue #(
   always_comb begin
     hit_count = '0;
     for (int k = 0; k < 4; k++) begin
-      lane_hit[k]  = lane_valid[k] && lane_queue[2*k +: 2] == QUEUE_CODE;
+      lane_hit[k]  = kept[3*k] || kept[3*k+1] || kept[3*k+2];
       lane_rank[k] = hit_count[1:0];
       hit_count    = hit_count + {2'b0, lane_hit[k]};
     end
   end
 
-  // Allocate entries while there is room
-  logic [7:0] occupancy;
-  logic       accept_first;
-  logic       accept_second;
-  logic       dropped;
+  // Mark the last kept record of each lane and of each entry
+  record_t marked [12];
 
-  assign occupancy     = allocate_ptr - free_ptr;
-  assign accept_first  = hit_count != 3'd0 && !occupancy[7];
-  assign accept_second = hit_count > 3'd2 && occupancy < 8'd127;
-  assign dropped       = (hit_count != 3'd0 && !accept_first)
-                         || (hit_count > 3'd2 && !accept_second);
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic entry_end;
 
-  // Pack messages in lane order into the parity slots
-  logic [1:0] steer_load;
-  entry_t     steer_next [2];
+      entry_end = lane_rank[k][0] || {1'b0, lane_rank[k]} + 3'd1 == hit_count;
+      for (int f = 0; f < 3; f++) begin
+        logic later;
+
+        later = 1'b0;
+        for (int g = f + 1; g < 3; g++) begin
+          later = later || kept[3*k+g];
+        end
+        marked[3*k+f]            = incoming[3*k+f];
+        marked[3*k+f].last_lane  = !later;
+        marked[3*k+f].last_entry = !later && entry_end;
+      end
+    end
+  end
+
+  // Rotate the kept records onto the record banks by the write pointer
+  logic [15:0] slot_load;
+  record_t     slot_next [16];
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      slot_load[j] = 1'b0;
+      slot_next[j] = '0;
+      for (int i = 0; i < 12; i++) begin
+        if (kept[i] && 4'(record_allocate_ptr[3:0] + record_rank[i]) == 4'(j)) begin
+          slot_load[j] = 1'b1;
+          slot_next[j] = slot_next[j] | marked[i];
+        end
+      end
+    end
+  end
+
+  for (genvar j = 0; j < 16; j++) begin : g_slot
+    logic    slot_clk;
+    record_t held;
+
+    flp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_load[j]),
+      .reset       (reset),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      held <= slot_next[j];
+    end
+
+    assign slot_record[j] = held;
+  end
+
+  // Allocate entries for the kept lanes
+  // Records never outnumber 128, and every entry holds at least one, so
+  // entries need no room check of their own.
+  logic accept_first;
+  logic accept_second;
+
+  assign accept_first  = hit_count != 3'd0;
+  assign accept_second = hit_count > 3'd2;
+
+  // Pack the kept lanes in lane order into the parity slots
+  logic [1:0]   steer_load;
+  logic [255:0] steer_next [2];
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       logic       first_here;
       logic [1:0] first_rank;
 
-      first_here = p[0] == allocate_ptr[0];
-      first_rank = first_here ? 2'd0 : 2'd2;
+      first_here    = p[0] == allocate_ptr[0];
+      first_rank    = first_here ? 2'd0 : 2'd2;
       steer_load[p] = first_here ? accept_first : accept_second;
       steer_next[p] = '0;
-      steer_next[p].metadata.pair = first_here ? hit_count >= 3'd2 : hit_count == 3'd4;
       for (int h = 0; h < 2; h++) begin
         for (int k = 0; k < 4; k++) begin
           if (lane_hit[k] && lane_rank[k] == first_rank + 2'(h)) begin
-            steer_next[p].data[128*h +: 128]        |= lane_data[128*k +: 128];
-            steer_next[p].metadata.action[8*h +: 8] |= lane_action[8*k +: 8];
-            steer_next[p].metadata.offset[8*h +: 8] |= lane_offset[8*k +: 8];
+            steer_next[p][128*h +: 128] |= lane_data[128*k +: 128];
           end
         end
       end
@@ -151,9 +256,9 @@ module flp_queue #(
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_steer
-    logic       steer_clk;
-    entry_t     held;
-    logic [5:0] held_address;
+    logic         steer_clk;
+    logic [255:0] held;
+    logic [5:0]   held_address;
 
     flp_clock_gate u_gate (
       .clk         (clk),
@@ -174,16 +279,54 @@ module flp_queue #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      allocate_ptr <= '0;
-      stage_ptr    <= '0;
-      steer_valid  <= '0;
-      overflow     <= 1'b0;
+      allocate_ptr        <= '0;
+      stage_ptr           <= '0;
+      steer_valid         <= '0;
+      record_allocate_ptr <= '0;
+      record_stage_ptr    <= '0;
+      slot_valid          <= '0;
+      overflow            <= 1'b0;
     end else begin
-      allocate_ptr <= allocate_ptr + {7'd0, accept_first} + {7'd0, accept_second};
-      stage_ptr    <= allocate_ptr;
-      steer_valid  <= steer_load;
-      overflow     <= dropped;
+      allocate_ptr        <= allocate_ptr + {7'd0, accept_first} + {7'd0, accept_second};
+      stage_ptr           <= allocate_ptr;
+      steer_valid         <= steer_load;
+      record_allocate_ptr <= record_allocate_ptr + {3'd0, kept_count};
+      record_stage_ptr    <= record_allocate_ptr;
+      slot_valid          <= slot_load;
+      overflow            <= dropped;
     end
+  end
+
+  // ---------------------------------------------------------------------
+  // Record store
+  // ---------------------------------------------------------------------
+
+  // Write each slot into its bank's row from the staged pointer
+  logic [2:0] slot_row [16];
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      slot_row[j] = record_stage_ptr[6:4] + {2'd0, 4'(j) < record_stage_ptr[3:0]};
+    end
+  end
+
+  for (genvar e = 0; e < 128; e++) begin : g_record
+    logic    record_clk;
+    record_t held;
+
+    flp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_valid[e % 16] && slot_row[e % 16] == 3'(e / 16)),
+      .reset       (reset),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      held <= slot_record[e % 16];
+    end
+
+    assign records[e] = held;
   end
 
   // ---------------------------------------------------------------------
@@ -280,7 +423,7 @@ module flp_queue #(
     for (int b = 0; b < 2; b++) begin
       bank_enable[b]     = bank_read[b] || write_hold[b] || write_slot[b];
       bank_write[b]      = write_hold[b] || write_slot[b];
-      bank_write_data[b] = hold_here[b] ? hold_data : steer_entry[b].data;
+      bank_write_data[b] = hold_here[b] ? hold_data : steer_entry[b];
       if (bank_read[b]) begin
         bank_address[b] = read_address[b];
       end else if (write_hold[b]) begin
@@ -303,7 +446,7 @@ module flp_queue #(
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_data <= slot_left[1] ? steer_entry[1].data : steer_entry[0].data;
+    hold_data <= slot_left[1] ? steer_entry[1] : steer_entry[0];
   end
 
   always_ff @(posedge clk) begin
@@ -316,33 +459,6 @@ module flp_queue #(
         hold_index <= slot_left[1] ? slot_index[1] : slot_index[0];
       end
     end
-  end
-
-  // Store the metadata of every steered entry
-  // Bypassed entries are stored as well, to keep the gate enables off the
-  // arbitration path.
-  metadata_t metadata [2][64];
-
-  for (genvar e = 0; e < 128; e++) begin : g_metadata
-    logic      metadata_load;
-    logic      metadata_clk;
-    metadata_t held;
-
-    assign metadata_load = steer_valid[e % 2] && steer_address[e % 2] == 6'(e / 2);
-
-    flp_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (metadata_load),
-      .reset       (reset),
-      .test_enable (scan_en),
-      .gated_clk   (metadata_clk)
-    );
-
-    always_ff @(posedge metadata_clk) begin
-      held <= steer_entry[e % 2].metadata;
-    end
-
-    assign metadata[e % 2][e / 2] = held;
   end
 
   // ---------------------------------------------------------------------
@@ -391,43 +507,17 @@ module flp_queue #(
   // Read
   // ---------------------------------------------------------------------
 
-  // Read the metadata beside the bank access, off the SRAM output path
-  // The offsets are read with a copy of the address, to halve the load on
-  // each address bit of the 64-way select.
-  for (genvar b = 0; b < 2; b++) begin : g_pending
-    logic      pending_clk;
-    metadata_t held;
-
-    flp_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (bank_read[b]),
-      .reset       (reset),
-      .test_enable (scan_en),
-      .gated_clk   (pending_clk)
-    );
-
-    always_ff @(posedge pending_clk) begin
-      held.pair   <= metadata[b][read_address[b]].pair;
-      held.action <= metadata[b][read_address[b]].action;
-      held.offset <= metadata[b][offset_address[b]].offset;
-    end
-
-    assign pending_metadata[b] = held;
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_ptr       <= '0;
-      read_address   <= '{default: '0};
-      offset_address <= '{default: '0};
-      pending_valid  <= '0;
-      pending_first  <= 1'b0;
+      read_ptr      <= '0;
+      read_address  <= '{default: '0};
+      pending_valid <= '0;
+      pending_first <= 1'b0;
     end else begin
       read_ptr <= read_ptr + {6'd0, read_both, read_one || bypass};
       for (int b = 0; b < 2; b++) begin
         if (bank_read[b] || (bypass && older_slot == b[0])) begin
-          read_address[b]   <= read_address[b] + 6'd1;
-          offset_address[b] <= offset_address[b] + 6'd1;
+          read_address[b] <= read_address[b] + 6'd1;
         end
       end
       pending_valid <= bank_read;
@@ -444,22 +534,14 @@ module flp_queue #(
   endfunction
 
   // Gather the arriving entries, the older read first
-  entry_t bank_entry [2];
-  entry_t older_entry;
-  entry_t bypass_entry;
-  logic   older_valid;
-  logic   younger_valid;
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      bank_entry[b].metadata = pending_metadata[b];
-      bank_entry[b].data     = bank_read_data[b];
-    end
-  end
+  logic [255:0] older_entry;
+  logic [255:0] bypass_entry;
+  logic         older_valid;
+  logic         younger_valid;
 
   assign older_valid   = pending_valid != 2'b00;
   assign younger_valid = pending_valid == 2'b11;
-  assign older_entry   = pending_first ? bank_entry[1] : bank_entry[0];
+  assign older_entry   = pending_first ? bank_read_data[1] : bank_read_data[0];
   assign bypass_entry  = steer_entry[older_slot];
 
   // Append every arrival at the tail
@@ -478,13 +560,13 @@ module flp_queue #(
                             + {2'b0, bypass};
 
   for (genvar i = 0; i < 3; i++) begin : g_buffer
-    logic   take_older;
-    logic   take_younger;
-    logic   take_bypass;
-    logic   take_bank_0;
-    logic   take_bank_1;
-    logic   buffer_clk;
-    entry_t held;
+    logic         take_older;
+    logic         take_younger;
+    logic         take_bypass;
+    logic         take_bank_0;
+    logic         take_bank_1;
+    logic         buffer_clk;
+    logic [255:0] held;
 
     assign take_older   = older_valid && buffer_tail == 2'(i);
     assign take_younger = younger_valid && younger_position == 2'(i);
@@ -502,9 +584,9 @@ module flp_queue #(
 
     always_ff @(posedge buffer_clk) begin
       if (take_bank_0) begin
-        held <= bank_entry[0];
+        held <= bank_read_data[0];
       end else if (take_bank_1) begin
-        held <= bank_entry[1];
+        held <= bank_read_data[1];
       end else begin
         held <= bypass_entry;
       end
@@ -514,12 +596,9 @@ module flp_queue #(
   end
 
   // Take the next entry from the head, or from the read data past an empty buffer
-  logic     entry_waiting;
-  entry_t   buffer_head_entry;
-  entry_t   next_entry;
-  message_t next_first;
-  message_t next_second;
-  logic     next_pair;
+  logic         entry_waiting;
+  logic [255:0] buffer_head_entry;
+  logic [255:0] next_entry;
 
   always_comb begin
     case (buffer_head)
@@ -531,16 +610,46 @@ module flp_queue #(
 
   assign entry_waiting = buffer_count != 2'd0 || older_valid;
   assign next_entry    = buffer_count != 2'd0 ? buffer_head_entry : older_entry;
-  assign next_first    = {next_entry.metadata.action[7:0], next_entry.metadata.offset[7:0],
-                          next_entry.data[127:0]};
-  assign next_second   = {next_entry.metadata.action[15:8], next_entry.metadata.offset[15:8],
-                          next_entry.data[255:128]};
-  assign next_pair     = entry_waiting && next_entry.metadata.pair;
+
+  // Find the message after the one on the port
+  // It comes from the entry on the port until that entry's last record, and
+  // then from the first lane of the next entry.
+  logic         entry_done;
+  logic         following_second;
+  logic         following_ready;
+  record_t      following;
+  logic [127:0] following_lane;
+  logic [127:0] following_data;
+
+  assign entry_done       = !out_valid || out_last_entry;
+  assign following_second = out_last_lane || out_lane;
+  assign following_ready  = entry_done ? entry_waiting : 1'b1;
+  assign following        = records[record_head_ptr[6:0]];
+
+  always_comb begin
+    if (entry_done) begin
+      following_lane = next_entry[127:0];
+    end else if (following_second) begin
+      following_lane = out_entry[255:128];
+    end else begin
+      following_lane = out_entry[127:0];
+    end
+  end
+
+  // Shift the lane down by the start and clear the bytes from the length up
+  // A record's start plus length never passes 16, so the shift may wrap.
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      logic [3:0] source;
+
+      source = 4'(b) + following.start;
+      following_data[8*b +: 8] = 5'(b) < following.length ? following_lane[8*source +: 8] : 8'd0;
+    end
+  end
 
   // Prepare the next state for q_ready high and low
   // Both sets come from registers alone and agree while out_valid is low,
-  // so q_ready itself is the final select, without an AND in front. Note
-  // that out_second_left is low whenever out_valid is low.
+  // so q_ready itself is the final select, without an AND in front.
   logic       load_if_ready;
   logic       load_if_not_ready;
   logic [1:0] head_after_load;
@@ -549,14 +658,14 @@ module flp_queue #(
   logic [1:0] head_if_not_ready;
   logic [1:0] count_if_ready;
   logic [1:0] count_if_not_ready;
-  message_t   message_if_ready;
   logic       valid_if_ready;
   logic       valid_if_not_ready;
-  logic       second_left_if_ready;
-  logic       second_left_if_not_ready;
+  logic [7:0] record_head_if_ready;
+  logic [7:0] record_head_if_not_ready;
+  logic [7:0] record_free_if_ready;
   logic [7:0] free_ptr_if_ready;
 
-  assign load_if_ready            = !out_second_left && entry_waiting;
+  assign load_if_ready            = entry_done && entry_waiting;
   assign load_if_not_ready        = !out_valid && entry_waiting;
   assign head_after_load          = wrap3({1'b0, buffer_head} + 3'd1);
   assign count_after_load         = 2'(append_count - 3'd1);
@@ -564,22 +673,21 @@ module flp_queue #(
   assign head_if_not_ready        = load_if_not_ready ? head_after_load : buffer_head;
   assign count_if_ready           = load_if_ready ? count_after_load : append_count[1:0];
   assign count_if_not_ready       = load_if_not_ready ? count_after_load : append_count[1:0];
-  assign message_if_ready         = out_second_left ? out_second : next_first;
-  assign valid_if_ready           = out_second_left || entry_waiting;
-  assign valid_if_not_ready       = out_valid || entry_waiting;
-  assign second_left_if_ready     = !out_second_left && next_pair;
-  assign second_left_if_not_ready = out_valid ? out_second_left : next_pair;
-  assign free_ptr_if_ready        = free_ptr + {7'd0, out_valid && !out_second_left};
+  assign valid_if_ready           = following_ready;
+  assign valid_if_not_ready       = out_valid || following_ready;
+  assign record_head_if_ready     = record_head_ptr + {7'd0, following_ready};
+  assign record_head_if_not_ready = record_head_ptr + {7'd0, !out_valid && following_ready};
+  assign record_free_if_ready     = record_free_ptr + {7'd0, out_valid};
+  assign free_ptr_if_ready        = free_ptr + {7'd0, out_valid && out_last_entry};
 
   // Load the output message through its gate, with q_ready on the enable
-  // A held message stays while q_ready is low, and the two next messages
-  // agree while out_valid is low, so q_ready drives a few gate enables
-  // in place of a select on every message bit.
+  // A held message stays while q_ready is low, so q_ready drives a few gate
+  // enables in place of a select on every message bit.
   logic message_load;
   logic message_clk;
-  logic second_clk;
+  logic entry_clk;
 
-  assign message_load = (q_ready || !out_valid) && (entry_waiting || out_second_left);
+  assign message_load = (q_ready || !out_valid) && following_ready;
 
   flp_clock_gate u_message_gate (
     .clk         (clk),
@@ -589,33 +697,38 @@ module flp_queue #(
     .gated_clk   (message_clk)
   );
 
-  flp_clock_gate u_second_gate (
+  flp_clock_gate u_entry_gate (
     .clk         (clk),
-    .enable      (entry_waiting && !out_second_left),
+    .enable      (message_load && entry_done),
     .reset       (reset),
     .test_enable (scan_en),
-    .gated_clk   (second_clk)
+    .gated_clk   (entry_clk)
   );
 
   always_ff @(posedge message_clk) begin
-    out_message <= message_if_ready;
+    out_message    <= {following.action, following.offset, following_data};
+    out_last_lane  <= following.last_lane;
+    out_last_entry <= following.last_entry;
+    out_lane       <= !entry_done && following_second;
   end
 
-  always_ff @(posedge second_clk) begin
-    out_second <= next_second;
+  always_ff @(posedge entry_clk) begin
+    out_entry <= next_entry;
   end
 
   // Select the outcome by q_ready
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid       <= 1'b0;
-      out_second_left <= 1'b0;
+      record_head_ptr <= '0;
+      record_free_ptr <= '0;
       free_ptr        <= '0;
       buffer_head     <= '0;
       buffer_count    <= '0;
     end else begin
       out_valid       <= q_ready ? valid_if_ready : valid_if_not_ready;
-      out_second_left <= q_ready ? second_left_if_ready : second_left_if_not_ready;
+      record_head_ptr <= q_ready ? record_head_if_ready : record_head_if_not_ready;
+      record_free_ptr <= q_ready ? record_free_if_ready : record_free_ptr;
       free_ptr        <= q_ready ? free_ptr_if_ready : free_ptr;
       buffer_head     <= q_ready ? head_if_ready : head_if_not_ready;
       buffer_count    <= q_ready ? count_if_ready : count_if_not_ready;
@@ -633,9 +746,11 @@ module flp_queue #(
   // ---------------------------------------------------------------------
 
   // Check the memory enable rule on each bank
+  logic [7:0] occupancy;
   logic [7:0] held_count;
   logic [7:0] fetch_distance;
 
+  assign occupancy      = allocate_ptr - free_ptr;
   assign held_count     = stage_ptr - free_ptr;
   assign fetch_distance = read_ptr - free_ptr;
 
@@ -667,21 +782,26 @@ module flp_queue #(
   end
 
   // Check the queue bookkeeping
+  logic [7:0] records_written;
+
+  assign records_written = record_stage_ptr - record_head_ptr;
+
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (occupancy <= 8'd128)
-        else $error("occupancy above 128");
+      assert (occupancy <= 8'd128 && occupancy <= record_count)
+        else $error("more entries than records");
+      assert (record_count <= 8'd128)
+        else $error("more than 128 records");
+      assert (!message_load || (records_written != 8'd0 && records_written <= 8'd128))
+        else $error("output loaded from a record not yet written");
       assert (side_count <= 3'd4 && buffer_head != 2'd3 && append_count <= 3'd3)
         else $error("read side over capacity");
-      assert (out_valid || !out_second_left)
-        else $error("second message left in an empty output");
       assert ({1'b0, hold_stays} + {1'b0, slot_left[0]} + {1'b0, slot_left[1]} <= 2'd1)
         else $error("more than one write left over");
       assert (!(bypass && hold_valid))
         else $error("bypass past a held write");
       assert (read_address[read_bank] == read_ptr[6:1]
-              && read_address[!read_bank] == next_index[6:1]
-              && offset_address[0] == read_address[0] && offset_address[1] == read_address[1])
+              && read_address[!read_bank] == next_index[6:1])
         else $error("read addresses out of step with read_ptr");
     end
   end

@@ -305,60 +305,47 @@ module ribble_flp #(
   // Crossbar control
   logic [WINDOW_BITS-1:0]   select_window;
   logic [64*INDEX_BITS-1:0] select_source;
-  logic [63:0]              select_byte_valid;
-  logic [3:0]               select_lane_valid;
-  logic [7:0]               select_lane_queue;
-  logic [31:0]              select_lane_action;
-  logic [31:0]              select_lane_offset;
+  logic [11:0]              select_record_valid;
+  logic [12*27-1:0]         select_record;
   logic [2:0]               descriptor_errors;
 
   flp_crossbar_control #(
     .WINDOW (WINDOW)
   ) u_crossbar_control (
-    .clk                (core_clk),
-    .reset              (core_reset),
-    .scan_en            (scan_en),
-    .align_valid        (align_valid),
-    .align_index        (align_index),
-    .align_shift        (align_shift),
-    .align_window       (align_window),
-    .describe_kill      (describe_kill),
-    .descriptors        (descriptors),
-    .select_window      (select_window),
-    .select_source      (select_source),
-    .select_byte_valid  (select_byte_valid),
-    .select_lane_valid  (select_lane_valid),
-    .select_lane_queue  (select_lane_queue),
-    .select_lane_action (select_lane_action),
-    .select_lane_offset (select_lane_offset),
-    .descriptor_errors  (descriptor_errors)
+    .clk                 (core_clk),
+    .reset               (core_reset),
+    .scan_en             (scan_en),
+    .align_valid         (align_valid),
+    .align_index         (align_index),
+    .align_shift         (align_shift),
+    .align_window        (align_window),
+    .describe_kill       (describe_kill),
+    .descriptors         (descriptors),
+    .select_window       (select_window),
+    .select_source       (select_source),
+    .select_record_valid (select_record_valid),
+    .select_record       (select_record),
+    .descriptor_errors   (descriptor_errors)
   );
 
   // Crossbar
-  logic [3:0]   lane_valid;
-  logic [7:0]   lane_queue;
-  logic [31:0]  lane_action;
-  logic [31:0]  lane_offset;
-  logic [511:0] lane_data;
+  logic [11:0]      record_valid;
+  logic [12*27-1:0] record;
+  logic [511:0]     lane_data;
 
   flp_crossbar #(
     .WINDOW (WINDOW)
   ) u_crossbar (
-    .clk                (core_clk),
-    .reset              (core_reset),
-    .scan_en            (scan_en),
-    .select_window      (select_window),
-    .select_source      (select_source),
-    .select_byte_valid  (select_byte_valid),
-    .select_lane_valid  (select_lane_valid),
-    .select_lane_queue  (select_lane_queue),
-    .select_lane_action (select_lane_action),
-    .select_lane_offset (select_lane_offset),
-    .lane_valid         (lane_valid),
-    .lane_queue         (lane_queue),
-    .lane_action        (lane_action),
-    .lane_offset        (lane_offset),
-    .lane_data          (lane_data)
+    .clk                 (core_clk),
+    .reset               (core_reset),
+    .scan_en             (scan_en),
+    .select_window       (select_window),
+    .select_source       (select_source),
+    .select_record_valid (select_record_valid),
+    .select_record       (select_record),
+    .record_valid        (record_valid),
+    .record              (record),
+    .lane_data           (lane_data)
   );
 
   // Queues
@@ -371,10 +358,8 @@ module ribble_flp #(
     .reset        (core_reset),
     .mask_n       (core_mask_n),
     .scan_en      (scan_en),
-    .lane_valid   (lane_valid),
-    .lane_queue   (lane_queue),
-    .lane_action  (lane_action),
-    .lane_offset  (lane_offset),
+    .record_valid (record_valid),
+    .record       (record),
     .lane_data    (lane_data),
     .q_valid      (q0_valid),
     .q_ready      (q0_ready),
@@ -400,10 +385,8 @@ module ribble_flp #(
     .reset        (core_reset),
     .mask_n       (core_mask_n),
     .scan_en      (scan_en),
-    .lane_valid   (lane_valid),
-    .lane_queue   (lane_queue),
-    .lane_action  (lane_action),
-    .lane_offset  (lane_offset),
+    .record_valid (record_valid),
+    .record       (record),
     .lane_data    (lane_data),
     .q_valid      (q1_valid),
     .q_ready      (q1_ready),
@@ -429,10 +412,8 @@ module ribble_flp #(
     .reset        (core_reset),
     .mask_n       (core_mask_n),
     .scan_en      (scan_en),
-    .lane_valid   (lane_valid),
-    .lane_queue   (lane_queue),
-    .lane_action  (lane_action),
-    .lane_offset  (lane_offset),
+    .record_valid (record_valid),
+    .record       (record),
     .lane_data    (lane_data),
     .q_valid      (q2_valid),
     .q_ready      (q2_ready),
@@ -458,10 +439,8 @@ module ribble_flp #(
     .reset        (core_reset),
     .mask_n       (core_mask_n),
     .scan_en      (scan_en),
-    .lane_valid   (lane_valid),
-    .lane_queue   (lane_queue),
-    .lane_action  (lane_action),
-    .lane_offset  (lane_offset),
+    .record_valid (record_valid),
+    .record       (record),
     .lane_data    (lane_data),
     .q_valid      (q3_valid),
     .q_ready      (q3_ready),
