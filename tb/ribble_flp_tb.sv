@@ -142,14 +142,22 @@ module ribble_flp_tb;
   // Workload tables
   localparam logic [31:0] WORK_KEY = 32'h9A3C_5E60;
   localparam logic [31:0] WORK_MASK = 32'hFFFF_FFF0;
+  localparam int FORMAT_EMPTY = 0;
   localparam int FORMAT_EACH = 1;
   localparam int FORMAT_LOW_PAIR = 2;
   localparam int FORMAT_HIGH_PAIR = 3;
   localparam int FORMAT_ALL_Q0 = 4;
   localparam int FORMAT_ALL_Q2 = 5;
-  localparam int FORMAT_LENGTH_ZERO = 6;
+  localparam int FORMAT_FAULTY = 6;
   localparam int FORMAT_ALL_Q1 = 7;
   localparam int FORMAT_ALL_Q3 = 8;
+  localparam int FORMAT_SPLIT_TWO = 9;
+  localparam int FORMAT_SPLIT_THREE = 10;
+  localparam int FORMAT_TRIPLE_Q0 = 11;
+  localparam int FORMAT_TRIPLE_Q1 = 12;
+  localparam int FORMAT_TRIPLE_Q2 = 13;
+  localparam int FORMAT_TRIPLE_Q3 = 14;
+  localparam int FORMAT_TWO_AND_ONE = 15;
 
   // Access in the core at a ring reset
   localparam int RING_IDLE = 0;
@@ -305,6 +313,7 @@ module ribble_flp_tb;
     int first_beat_edge;
     int last_beat_edge;
     int latency_max;
+    int latency_min;
     int latency_count;
     bit transfer_logging;
     int transfer_log_start;
@@ -515,6 +524,9 @@ module ribble_flp_tb;
             latency_count++;
             if (latency > latency_max) begin
               latency_max = latency;
+            end
+            if (latency < latency_min) begin
+              latency_min = latency;
             end
             if (latency > LATENCY_LIMIT) begin
               fail($sformatf("q%0d latency %0d cycles above %0d (flit %0d beat %0d)", q, latency,
@@ -988,6 +1000,64 @@ module ribble_flp_tb;
       int queue;
       int length;
       int offset;
+      logic [20:0] fields[3];
+
+      // Several messages, cut from a lane that starts at offset_0
+      if (format >= FORMAT_SPLIT_TWO) begin
+        int lengths[3];
+        int starts[3];
+        int lane_start;
+        int count;
+        int shape;
+        count = (format == FORMAT_SPLIT_TWO) ? 2 : 3;
+        shape = (format + slot) % 4;
+        if (count == 2) begin
+          case (shape)
+            0: begin lengths = '{15, 1, 0}; starts = '{0, 15, 0}; end
+            1: begin lengths = '{2, 9, 0}; starts = '{0, 5, 0}; end
+            2: begin lengths = '{1, 15, 0}; starts = '{0, 1, 0}; end
+            default: begin lengths = '{7, 4, 0}; starts = '{0, 12, 0}; end
+          endcase
+        end else begin
+          case (shape)
+            0: begin lengths = '{1, 1, 14}; starts = '{0, 1, 2}; end
+            1: begin lengths = '{5, 4, 3}; starts = '{0, 7, 12}; end
+            2: begin lengths = '{3, 6, 1}; starts = '{0, 4, 15}; end
+            default: begin lengths = '{8, 7, 1}; starts = '{0, 8, 15}; end
+          endcase
+        end
+
+        // Start slot 3 at its window byte 0 to stay inside the flit
+        lane_start = (slot == 3) ? 0 : (2 * format + 5 * slot) % 12;
+        if (lane_start > model.window - 16) begin
+          lane_start = model.window - 16;
+        end
+        for (int f = 0; f < 3; f++) begin
+          case (format)
+            FORMAT_SPLIT_TWO: queue = (slot + f) % 4;
+            FORMAT_SPLIT_THREE: queue = (slot + 1 + f) % 4;
+            FORMAT_TWO_AND_ONE: queue = (f == 1) ? (slot + 2) % 4 : slot;
+            default: queue = format - FORMAT_TRIPLE_Q0;
+          endcase
+          fields[f] = '0;
+          if (f < count) begin
+            fields[f] = make_field(queue, ((format * 16 + slot * 4 + f) ^ 8'hA0),
+                                   lane_start + starts[f], lengths[f]);
+          end
+        end
+        return make_descriptor(fields[0], fields[1], fields[2]);
+      end
+
+      // No message, though the other bits of each field are set
+      if (format == FORMAT_EMPTY) begin
+        return make_descriptor(make_field(3, 8'hE0 | slot, 63 - slot, 0), make_field(1, 8'h3C, 5, 0),
+                               make_field(2, 8'hFF, 0, 0));
+      end
+      if (format == FORMAT_FAULTY) begin
+        return single_descriptor(0, 8'hEE, 0, 17);
+      end
+
+      // One message
       case (format)
         FORMAT_EACH: queue = slot;
         FORMAT_LOW_PAIR: queue = slot % 2;
@@ -1010,17 +1080,14 @@ module ribble_flp_tb;
       if (slot == 3) begin
         offset = 16 - length;
       end
-      if (format == FORMAT_LENGTH_ZERO) begin
-        return make_descriptor(1, 0, 8'hEE, 0, 0, 0);
-      end
-      return make_descriptor(1, queue, (format * 16 + slot) ^ 8'hA0, offset, length, 0);
+      return single_descriptor(queue, (format * 16 + slot) ^ 8'hA0, offset, length);
     endfunction
 
     task load_work_tables();
       load_profile(0, 0);
       load_match(0, WORK_KEY, WORK_MASK, 0, 1);
-      for (int format = FORMAT_EACH; format <= FORMAT_ALL_Q3; format++) begin
-        if (format == FORMAT_LENGTH_ZERO) begin
+      for (int format = FORMAT_EMPTY; format <= FORMAT_TWO_AND_ONE; format++) begin
+        if (format == FORMAT_FAULTY) begin
           continue;
         end
         for (int slot = 0; slot < 4; slot++) begin
@@ -1076,7 +1143,7 @@ module ribble_flp_tb;
 
     task restore_credits();
       for (int q = 0; q < QUEUE_COUNT; q++) begin
-        credits[q] = QUEUE_ENTRIES;
+        credits[q] = QUEUE_RECORDS;
       end
     endtask
 
@@ -1270,7 +1337,8 @@ module ribble_flp_tb;
     endtask
 
     task test_idle();
-      int flit[4] = '{FORMAT_EACH, FORMAT_LOW_PAIR, FORMAT_HIGH_PAIR, FORMAT_ALL_Q0};
+      int flit[4] = '{FORMAT_SPLIT_TWO, FORMAT_SPLIT_THREE, FORMAT_TWO_AND_ONE, FORMAT_EACH};
+      int triple[4] = '{FORMAT_TRIPLE_Q0, FORMAT_TRIPLE_Q1, FORMAT_TRIPLE_Q2, FORMAT_TRIPLE_Q3};
       load_work_tables();
       set_ready(50);
       $display("idle link, 800 cycles");
@@ -1283,7 +1351,7 @@ module ribble_flp_tb;
           end
         end
       end
-      $display("one flit");
+      $display("one flit of lanes shared by two and three queues");
       set_ready(100);
       send_work_flit(flit, 0);
       drain();
@@ -1292,14 +1360,76 @@ module ribble_flp_tb;
           fail($sformatf("q%0d delivered nothing", q));
         end
       end
+
+      // Twelve messages a beat, a different queue in each beat
+      $display("one flit of twelve messages a beat");
+      send_work_flit(triple, 0);
+      drain();
+      $display("latency at an empty queue %0d to %0d cycles over %0d messages", latency_min,
+               latency_max, latency_count);
       check_counters();
     endtask
+
+    // Random descriptor of one to three messages, broken now and then
+    function logic [63:0] random_descriptor();
+      logic [20:0] fields[3];
+      int count;
+      int lane_start;
+      int lane_end;
+      int position;
+      logic [63:0] word;
+      count = 1 + random_below(3);
+      lane_start = random_below(model.window);
+      lane_end = (lane_start + 16 < model.window) ? lane_start + 16 : model.window;
+      position = lane_start;
+
+      // Fill unused fields with every bit but their length
+      for (int f = 0; f < 3; f++) begin
+        fields[f] = {16'(random_word()), 5'd0};
+      end
+      for (int f = 0; f < 3; f++) begin
+        int length;
+        int longest;
+        if (f >= count) begin
+          continue;
+        end
+        if (f > 0 && chance(40)) begin
+          position += random_below(4);
+        end
+        if (position >= lane_end) begin
+          break;
+        end
+        longest = lane_end - position;
+        if (f < count - 1 && longest > 6) begin
+          longest = 6;
+        end
+        length = 1 + random_below(longest);
+        fields[f] = make_field(random_below(4), random_below(256), position, length);
+        position += length;
+      end
+      word = make_descriptor(fields[0], fields[1], fields[2], chance(15));
+      case (random_below(20))
+        0: begin
+          word[4:0] = 5'd0;
+          word[25:21] = 5'd0;
+          word[46:42] = 5'd0;
+        end
+        1: word[21*random_below(3) +: 21] = 21'(random_word());
+        2: word[21*random_below(2) +: 5] = 5'd0;
+        3: word[21*random_below(3) +: 5] = 5'(17 + random_below(15));
+        4: word[21*random_below(3) + 5 +: 6] = 6'(random_word());
+        5: word = {word[63], word[41:21], word[62:42], word[20:0]};
+        default: begin
+        end
+      endcase
+      return word;
+    endfunction
 
     // Random tables and traffic
     task test_random();
       int used_profiles[4];
       int shifts[8];
-      logic [31:0] pool[24];
+      logic [63:0] pool[32];
       int picks[4][8][4];
       int enabled[$];
       int flits;
@@ -1340,44 +1470,24 @@ module ribble_flp_tb;
         enabled.push_back(0);
       end
 
-      // Descriptors from a pool of low words, written so staging is reused
-      for (int i = 0; i < 24; i++) begin
-        int length;
-        int offset;
-        logic [63:0] word;
-        case (random_below(10))
-          0: length = 0;
-          1: length = 17 + random_below(15);
-          default: length = 1 + random_below(16);
-        endcase
-        if (chance(85) && length <= model.window) begin
-          offset = random_below(model.window - length + 1);
-        end else begin
-          offset = random_below(64);
-        end
-        word = make_descriptor(chance(85), random_below(4), random_below(256), offset, length,
-                               chance(20));
-        if (chance(4)) begin
-          word[23 + random_below(9)] = 1'b1;
-        end
-        pool[i] = word[31:0];
+      // Descriptors from a pool, written so staging is reused
+      for (int i = 0; i < 32; i++) begin
+        pool[i] = random_descriptor();
       end
       $display("loading 128 descriptors");
       for (int p = 0; p < 4; p++) begin
         for (int format = 0; format < 8; format++) begin
           for (int slot = 0; slot < 4; slot++) begin
-            picks[p][format][slot] = random_below(24);
+            picks[p][format][slot] = random_below(32);
           end
         end
       end
-      for (int i = 0; i < 24; i++) begin
+      for (int i = 0; i < 32; i++) begin
         for (int p = 0; p < 4; p++) begin
           for (int format = 0; format < 8; format++) begin
             for (int slot = 0; slot < 4; slot++) begin
               if (picks[p][format][slot] == i) begin
-                logic [31:0] high;
-                high = chance(5) ? (32'h1 << random_below(32)) : 32'h0;
-                load_descriptor(slot, {3'(used_profiles[p]), 4'(format)}, {high, pool[i]});
+                load_descriptor(slot, {3'(used_profiles[p]), 4'(format)}, pool[i]);
               end
             end
           end
@@ -1466,8 +1576,12 @@ module ribble_flp_tb;
       $display("%0d framing faults sent", framing_faults);
       set_ready(100);
       drain();
-      $display("delivered q0 %0d, q1 %0d, q2 %0d, q3 %0d messages", transfers[0], transfers[1],
-               transfers[2], transfers[3]);
+      $display("delivered q0 %0d, q1 %0d, q2 %0d, q3 %0d messages, from fields 0, 1, 2: %0d %0d %0d",
+               transfers[0], transfers[1], transfers[2], transfers[3], model.delivered_fields[0],
+               model.delivered_fields[1], model.delivered_fields[2]);
+      if (model.delivered_fields[2] < 50) begin
+        fail("bench stimulus delivered few messages from field 2");
+      end
       check_counters();
 
       // Work tables under stalling consumers
@@ -1483,8 +1597,10 @@ module ribble_flp_tb;
     // Work tables at full load with consumers that stall at random, so that
     // backlogs form in the banks and the read side catches up two entries at a time
     task queue_stress(int flits);
-      int choices[7] = '{FORMAT_EACH, FORMAT_LOW_PAIR, FORMAT_HIGH_PAIR, FORMAT_ALL_Q0, FORMAT_ALL_Q1,
-                         FORMAT_ALL_Q2, FORMAT_ALL_Q3};
+      int choices[15] = '{FORMAT_EACH, FORMAT_LOW_PAIR, FORMAT_HIGH_PAIR, FORMAT_ALL_Q0, FORMAT_ALL_Q1,
+                          FORMAT_ALL_Q2, FORMAT_ALL_Q3, FORMAT_EMPTY, FORMAT_SPLIT_TWO,
+                          FORMAT_SPLIT_THREE, FORMAT_TRIPLE_Q0, FORMAT_TRIPLE_Q1, FORMAT_TRIPLE_Q2,
+                          FORMAT_TRIPLE_Q3, FORMAT_TWO_AND_ONE};
       bit sending;
       $display("queue stress, %0d flits", flits);
       sending = 1;
@@ -1506,7 +1622,7 @@ module ribble_flp_tb;
           for (int n = 0; n < flits; n++) begin
             int formats[4];
             for (int j = 0; j < 4; j++) begin
-              formats[j] = choices[random_below(7)];
+              formats[j] = choices[random_below(15)];
             end
             send_work_flit(formats, chance(80) ? 0 : random_below(4));
             while (flit_plan.size() > 4) begin
@@ -1525,7 +1641,7 @@ module ribble_flp_tb;
       for (int n = 0; n < flits; n++) begin
         int formats[4];
         for (int j = 0; j < 4; j++) begin
-          formats[j] = choices[random_below(7)];
+          formats[j] = choices[random_below(15)];
         end
         send_work_flit(formats, random_below(12));
         while (flit_plan.size() > 4) begin
@@ -1708,20 +1824,26 @@ module ribble_flp_tb;
 
     // The link restores 128 credits for each queue, and the queues take them all
     task check_restored_credits();
+      int split[4] = '{FORMAT_SPLIT_THREE, FORMAT_SPLIT_THREE, FORMAT_SPLIT_THREE, FORMAT_SPLIT_THREE};
       int each[4] = '{FORMAT_EACH, FORMAT_EACH, FORMAT_EACH, FORMAT_EACH};
       logic [31:0] value;
       $display("128 credits a queue after the reset, consumers stalled");
       restore_credits();
       clear_measurements();
       set_ready(0);
-      for (int n = 0; n < 33; n++) begin
+
+      // Twelve records a queue in each of ten flits, then four in each of three
+      for (int n = 0; n < 10; n++) begin
+        send_work_flit(split, 0);
+      end
+      for (int n = 0; n < 3; n++) begin
         send_work_flit(each, 0);
       end
-      wait_core(400);
+      wait_core(500);
       for (int q = 0; q < QUEUE_COUNT; q++) begin
-        if (credits[q] != 0 || model.entries[q] != QUEUE_ENTRIES) begin
-          fail($sformatf("q%0d: %0d credits left, %0d entries held, expected 0 and %0d", q, credits[q],
-                         model.entries[q], QUEUE_ENTRIES));
+        if (credits[q] != 0 || model.records[q] != QUEUE_RECORDS) begin
+          fail($sformatf("q%0d: %0d credits left, %0d records held, expected 0 and %0d", q, credits[q],
+                         model.records[q], QUEUE_RECORDS));
         end
       end
       if (credit_stalls == 0 || flit_plan.size() != 1) begin
@@ -1733,6 +1855,78 @@ module ribble_flp_tb;
       end
       set_ready(100);
       drain();
+    endtask
+
+    // Core reset while q0 holds the second and third messages of a lane, with
+    // every qN_ready high from the release on
+    task core_reset_mid_lane();
+      int formats[16];
+      int tries;
+      int start_transfers;
+
+      $display("core reset between the messages of a three-message lane");
+      enable_match(0, 0);
+      restore_credits();
+      set_ready(0);
+      for (int m = 0; m < 16; m++) begin
+        formats[m] = (m % 4 == 0) ? FORMAT_TRIPLE_Q0 : FORMAT_SPLIT_THREE;
+      end
+      send_slot_flit(formats, 0);
+      wait_sent();
+      tries = 0;
+      while (q0_valid !== 1'b1 && tries < 40) begin
+        @(posedge core_clk);
+        tries++;
+      end
+      if (tries >= 40) begin
+        fail("q0 holds no message before the reset");
+      end
+
+      // Take the lane's first message, one transfer only
+      start_transfers = transfers[0];
+      @(posedge core_clk);
+      #(core_period * 0.1);
+      ready_percent[0] = 100;
+      @(posedge core_clk);
+      #(core_period * 0.1);
+      ready_percent[0] = 0;
+      if (transfers[0] != start_transfers + 1) begin
+        fail($sformatf("q0 made %0d transfers, expected one", transfers[0] - start_transfers));
+      end
+      tries = 0;
+      do begin
+        @(posedge core_clk);
+        #(core_period * 0.4);
+        tries++;
+      end while (q0_valid !== 1'b1 && tries < 20);
+      if (model.expected[0].size() == 0 || model.expected[0][0].field != 1
+          || model.expected[0][0].slot != 0 || model.expected[0][0].beat != 0) begin
+        fail("bench timing: q0 head is not the lane's second message");
+      end
+      if (q0_valid !== 1'b1) begin
+        fail("q0 did not present the lane's second message");
+      end
+      assert_core_reset();
+      set_ready(100);
+      wait_core(3);
+      #(core_period * 0.4);
+      core_rst_n = 1'b1;
+      -> drive_pins;
+      wait_core_release();
+      link_enabled = 1;
+      wait_core(10);
+
+      // A flit after re-enabling: its first message is the first transfer
+      enable_match(0, 0);
+      restore_credits();
+      start_transfers = transfers[0];
+      for (int m = 0; m < 16; m++) begin
+        formats[m] = (m % 2 == 0) ? FORMAT_TRIPLE_Q0 : FORMAT_TWO_AND_ONE;
+      end
+      send_slot_flit(formats, 0);
+      drain();
+      $display("q0 delivered %0d messages after the reset", transfers[0] - start_transfers);
+      check_counters();
     endtask
 
     task test_core_reset();
@@ -1747,10 +1941,10 @@ module ribble_flp_tb;
       load_match(1, 32'h0BAD_F00D, 32'hFFFF_FFFF, 2, 1);
       load_profile(2, 5);
       load_profile(6, 3);
-      load_descriptor(0, FORMAT_LENGTH_ZERO, work_descriptor(FORMAT_LENGTH_ZERO, 0));
-      kept = make_descriptor(1, 3, 8'h77, 3, 11, 0);
+      load_descriptor(0, FORMAT_FAULTY, work_descriptor(FORMAT_FAULTY, 0));
+      kept = make_descriptor(make_field(3, 8'h77, 3, 11), make_field(1, 8'h78, 14, 2));
       load_descriptor(2, 7, kept);
-      load_descriptor(1, 9, make_descriptor(1, 2, 8'h19, 0, 4, 0));
+      load_descriptor(1, 9, single_descriptor(2, 8'h19, 0, 4));
 
       // Raise every error counter
       set_ready(100);
@@ -1760,7 +1954,7 @@ module ribble_flp_tb;
       end
       build_flit(32'h1111_1111, 0, formats, bytes);
       flit_plan.push_back(make_item(bytes, 2, 0));
-      formats[0] = FORMAT_LENGTH_ZERO;
+      formats[0] = FORMAT_FAULTY;
       send_slot_flit(formats, 2);
       drain();
       check_counters();
@@ -1806,6 +2000,8 @@ module ribble_flp_tb;
       ring_read(desc_address(2, 7, 1), value);
       ring_read(match_address(0, 2), value);
       check_counters();
+
+      core_reset_mid_lane();
 
       // Traffic again
       enable_match(0, 0);
@@ -2144,7 +2340,8 @@ module ribble_flp_tb;
       check_counters();
 
       // A descriptor write is seen by the next flit that uses it
-      load_descriptor(2, FORMAT_EACH, make_descriptor(1, 1, 8'h5A, 7, 13, 0));
+      load_descriptor(2, FORMAT_EACH, make_descriptor(make_field(1, 8'h5A, 7, 5), make_field(3, 8'h5B, 12, 3),
+                                                      make_field(1, 8'h5C, 17, 6)));
       for (int n = 0; n < 8; n++) begin
         send_full_load_flit(n % 2);
       end
@@ -2202,33 +2399,60 @@ module ribble_flp_tb;
       logic [31:0] value;
       int formats[16];
       logic [7:0] bytes[FLIT_BYTES];
-      logic [63:0] error_descriptors[16];
+      logic [63:0] plain[16];
+      logic [63:0] shifted[8];
+      logic [63:0] late[4];
       int window;
-      int shift_four[6] = '{0, 1, 9, 12, 13, 14};
       localparam logic [31:0] KEY_SHIFT_FOUR = 32'h4444_4441;
       localparam logic [31:0] KEY_SHIFT_THIRTEEN = 32'hDDDD_DDD1;
       localparam logic [31:0] KEY_DISABLED = 32'h3333_3331;
       localparam logic [31:0] KEY_PRIORITY = 32'h5555_5551;
 
+      // Profile 0, shift 0: each rule alone, the legal edge of each, and spans
       window = model.window;
-      error_descriptors[0] = make_descriptor(0, 0, 8'h00, 0, 16, 0);
-      error_descriptors[1] = make_descriptor(1, 0, 8'h11, 2, 16, 0);
-      error_descriptors[2] = make_descriptor(1, 1, 8'h22, 0, 0, 0);
-      error_descriptors[3] = make_descriptor(1, 2, 8'h33, 0, 17, 0);
-      error_descriptors[4] = make_descriptor(1, 3, 8'h44, window - 15, 16, 0);
-      error_descriptors[5] = make_descriptor(1, 1, 8'h55, window - 16, 16, 0);
-      error_descriptors[6] = make_descriptor(1, 2, 8'h66, window - 4, 8, 0);
-      error_descriptors[7] = make_descriptor(1, 0, 8'h77, 1, 4, 0) | 64'h0080_0000;
-      error_descriptors[8] = make_descriptor(1, 0, 8'h88, 1, 4, 0) | 64'h8000_0000_0000_0000;
-      error_descriptors[9] = make_descriptor(1, 2, 8'h99, 0, 16, 1);
-      error_descriptors[10] = make_descriptor(1, 3, 8'hAA, 0, 0, 1);
-      error_descriptors[11] = make_descriptor(0, 1, 8'hBB, 0, 4, 1);
-      error_descriptors[12] = make_descriptor(1, 3, 8'hCC, 15, 1, 0);
-      error_descriptors[13] = make_descriptor(1, 0, 8'hDD, 0, 16, 0);
-      error_descriptors[14] = make_descriptor(1, 1, 8'hEE, 12, 16, 0);
-      error_descriptors[15] = make_descriptor(1, 2, 8'hFF, 1, 3, 0);
+      plain[0] = make_descriptor(make_field(3, 8'h0F, 37, 0), make_field(2, 8'h5A, 63, 0),
+                                 make_field(1, 8'hC3, 9, 0));
+      plain[1] = single_descriptor(0, 8'h11, 2, 16);
+      plain[2] = single_descriptor(1, 8'h22, 0, 17);
+      plain[3] = make_descriptor(make_field(0, 8'h33, 0, 2), make_field(1, 8'h34, 2, 2),
+                                 make_field(2, 8'h35, 4, 17));
+      plain[4] = single_descriptor(3, 8'h44, window - 15, 16);
+      plain[5] = make_descriptor(make_field(3, 8'h55, window - 12, 2),
+                                 make_field(0, 8'h56, window - 10, 11));
+      plain[6] = make_descriptor(make_field(2, 8'h66, 0, 0), make_field(1, 8'h67, 2, 4));
+      plain[7] = make_descriptor(make_field(0, 8'h77, 1, 3), make_field(3, 8'h78, 4, 0),
+                                 make_field(2, 8'h79, 6, 4));
+      plain[8] = make_descriptor(make_field(0, 8'h88, 4, 5), make_field(1, 8'h89, 8, 3));
+      plain[9] = make_descriptor(make_field(0, 8'h99, 0, 2), make_field(3, 8'h9A, 8, 2),
+                                 make_field(2, 8'h9B, 4, 2));
+      plain[10] = make_descriptor(make_field(3, 8'hA0, 3, 4), make_field(1, 8'hA1, 7, 4),
+                                  make_field(2, 8'hA2, 11, 9));
+      plain[11] = make_descriptor(make_field(2, 8'hB0, 0, 1), make_field(0, 8'hB1, 10, 7));
+      plain[12] = make_descriptor(make_field(1, 8'hC0, window - 16, 5),
+                                  make_field(2, 8'hC1, window - 11, 5),
+                                  make_field(3, 8'hC2, window - 6, 6));
+      plain[13] = make_descriptor(make_field(2, 8'hD0, 0, 8), make_field(3, 8'hD1, 8, 8), '0, 1);
+      plain[14] = make_descriptor(make_field(1, 8'hE0, 4, 0), '0, '0, 1);
+      plain[15] = make_descriptor(make_field(0, 8'hF0, 0, 17), make_field(2, 8'hF1, 17, 1), '0, 1);
 
-      // Tables: profile 0 shift 0 with every format, profile 1 shift 4, profile 2 shift 13
+      // Profile 1, shift 4: the end of the flit, field by field
+      shifted[0] = plain[0];
+      shifted[1] = single_descriptor(0, 8'h21, 0, 12);
+      shifted[2] = make_descriptor(make_field(1, 8'h31, 0, 4), make_field(2, 8'h32, 4, 4),
+                                   make_field(3, 8'h33, 8, 5));
+      shifted[3] = make_descriptor(make_field(1, 8'h41, 0, 4), make_field(2, 8'h42, 4, 4),
+                                   make_field(3, 8'h43, 8, 4));
+      shifted[4] = single_descriptor(0, 8'h51, 9, 4);
+      shifted[5] = single_descriptor(1, 8'h61, 12, 16);
+      shifted[6] = single_descriptor(0, 8'h71, 63, 2);
+      shifted[7] = single_descriptor(2, 8'h81, 0, 31);
+
+      // Profile 2, shift 13
+      late[0] = plain[0];
+      late[1] = single_descriptor(0, 8'h91, 0, 3);
+      late[2] = make_descriptor(make_field(2, 8'hA1, 0, 2), make_field(3, 8'hA2, 2, 1));
+      late[3] = make_descriptor(make_field(2, 8'hB1, 0, 2), make_field(3, 8'hB2, 2, 2));
+
       load_profile(0, 0);
       load_profile(1, 4);
       load_profile(2, 13);
@@ -2238,55 +2462,76 @@ module ribble_flp_tb;
       load_match(3, KEY_DISABLED, 32'hFFFF_FFFF, 0, 0);
       load_match(4, KEY_PRIORITY, 32'hFFFF_FFFF, 1, 1);
       load_match(5, KEY_PRIORITY, 32'hFFFF_0000, 0, 1);
-      for (int format = 0; format < 16; format++) begin
-        for (int slot = 0; slot < 4; slot++) begin
-          load_descriptor(slot, format, error_descriptors[format]);
-          foreach (shift_four[i]) begin
-            if (shift_four[i] == format) begin
-              load_descriptor(slot, 16 + format, error_descriptors[format]);
-            end
-          end
-          if (format <= 1 || format == 13) begin
-            load_descriptor(slot, 32 + format, error_descriptors[format]);
-          end
+      for (int slot = 0; slot < 4; slot++) begin
+        for (int format = 0; format < 16; format++) begin
+          load_descriptor(slot, format, plain[format]);
+        end
+        for (int format = 0; format < 8; format++) begin
+          load_descriptor(slot, 16 + format, shifted[format]);
+        end
+        for (int format = 0; format < 4; format++) begin
+          load_descriptor(slot, 32 + format, late[format]);
         end
       end
       set_ready(100);
 
-      // Descriptor rules
+      // Descriptor rules, the first flit ending in a span right before the second
       $display("descriptor errors");
-      formats = '{1, 2, 3, 4, 5, 6, 7, 8, 1, 12, 15, 0, 13, 14, 6, 3};
+      formats = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 0, 1, 12, 13};
+      send_slot_flit(formats, 0);
+      formats = '{12, 4, 1, 5, 2, 3, 7, 8, 12, 11, 1, 10, 9, 6, 1, 12};
       send_slot_flit(formats, 2);
-      formats = '{1, 4, 1, 5, 2, 3, 7, 8, 15, 12, 1, 5, 1, 1, 1, 13};
+      formats = '{10, 9, 8, 7, 6, 5, 4, 3, 2, 1, 0, 12, 11, 2, 12, 2};
       send_slot_flit(formats, 0);
       drain();
       check_counters();
 
-      // Spans, across beats and at the end of the flit
+      // Spans across beats, from empty and faulty descriptors, and at the end of the flit
       $display("spans");
-      formats = '{1, 9, 2, 1, 10, 2, 11, 12, 9, 9, 12, 9, 2, 1, 15, 9};
+      formats = '{1, 13, 2, 1, 14, 2, 15, 12, 13, 13, 12, 13, 2, 1, 15, 13};
       send_slot_flit(formats, 0);
-      formats = '{1, 1, 1, 1, 9, 10, 3, 1, 11, 1, 12, 12, 1, 1, 1, 1};
+      formats = '{13, 12, 1, 15, 4, 1, 1, 14, 9, 1, 1, 13, 1, 1, 1, 14};
       send_slot_flit(formats, 0);
-      formats = '{1, 1, 1, 9, 4, 1, 1, 9, 9, 1, 1, 1, 1, 1, 1, 10};
+      formats = '{12, 12, 1, 1, 13, 10, 13, 4, 13, 1, 14, 5, 12, 12, 12, 15};
+      send_slot_flit(formats, 0);
+      formats = '{12, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 12};
+      send_slot_flit(formats, 3);
+      for (int m = 0; m < 16; m++) begin
+        formats[m] = 13;
+      end
+      send_slot_flit(formats, 0);
+      for (int m = 0; m < 16; m++) begin
+        formats[m] = (m == 0) ? 1 : 14;
+      end
+      send_slot_flit(formats, 0);
+      formats = '{12, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
       send_slot_flit(formats, 3);
       drain();
       check_counters();
 
-      // Message reaching past the flit, followed at once and after a gap
+      // Messages at the end of the flit, followed at once and after a gap
       $display("messages at the end of the flit");
-      formats = '{1, 1, 1, 1, 9, 0, 12, 1, 1, 1, 1, 0, 1, 1, 14, 13};
+      formats = '{1, 1, 1, 1, 6, 0, 7, 1, 1, 1, 1, 0, 1, 2, 5, 2};
       build_flit(KEY_SHIFT_FOUR, 4, formats, bytes);
       flit_plan.push_back(make_item(bytes, 0, 1));
       send_full_load_flit(20);
+      formats = '{3, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 7, 3};
+      build_flit(KEY_SHIFT_FOUR, 4, formats, bytes);
+      flit_plan.push_back(make_item(bytes, 0, 1));
+      formats = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 3, 6, 4};
+      build_flit(KEY_SHIFT_FOUR, 4, formats, bytes);
       flit_plan.push_back(make_item(bytes, 20, 1));
       send_full_load_flit(4);
-      formats = '{1, 1, 0, 13, 13, 1, 1, 1, 1, 1, 1, 1, 1, 0, 13, 1};
+      formats = '{1, 1, 0, 2, 3, 1, 1, 1, 1, 1, 1, 1, 1, 0, 2, 3};
       build_flit(KEY_SHIFT_THIRTEEN, 13, formats, bytes);
       flit_plan.push_back(make_item(bytes, 0, 1));
       send_full_load_flit(0);
-      formats = '{13, 13, 13, 13, 13, 13, 13, 13, 13, 13, 13, 13, 13, 13, 13, 13};
-      send_slot_flit(formats, 2);
+      formats = '{2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2};
+      build_flit(KEY_SHIFT_THIRTEEN, 13, formats, bytes);
+      flit_plan.push_back(make_item(bytes, 0, 1));
+      formats = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+      build_flit(KEY_SHIFT_THIRTEEN, 13, formats, bytes);
+      flit_plan.push_back(make_item(bytes, 2, 1));
       drain();
       check_counters();
 
@@ -2357,30 +2602,120 @@ module ribble_flp_tb;
       end
       ring_write(ADDRESS_DESC_ERRORS, 32'h0);
       check_counters();
+
+      // Check that every rule was broken alone
+      for (int r = 0; r < RULE_COUNT; r++) begin
+        $display("descriptors with a field %s and no other fault: %0d", rule_name(r),
+                 model.rule_alone[r]);
+        if (model.rule_alone[r] == 0) begin
+          fail($sformatf("bench stimulus sent no descriptor with a field %s alone", rule_name(r)));
+        end
+      end
+      $display("descriptors with several faults %0d, spans from an empty descriptor %0d, from a faulty one %0d",
+               model.multiple_rules, model.empty_spans, model.error_spans);
+      if (model.multiple_rules == 0 || model.empty_spans == 0 || model.error_spans == 0) begin
+        fail("bench stimulus missed a descriptor with several faults or a span without a message");
+      end
     endtask
 
-    // Stalled consumers overflow two queues
+    // Send slot formats from a list as whole flits, padded with empty slots
+    task send_slot_list(int list[$], int gap);
+      int formats[16];
+      for (int first = 0; first < list.size(); first += 16) begin
+        for (int m = 0; m < 16; m++) begin
+          formats[m] = (first + m < list.size()) ? list[first + m] : FORMAT_EMPTY;
+        end
+        send_slot_flit(formats, gap, 0);
+      end
+    endtask
+
+    // Stall q0, bring it to a number of records, then send one flit that
+    // overflows it, with no pop anywhere near so the drop point is exact
+    task overflow_q0(int held, int overflow_formats[16], int gap);
+      int list[$];
+      logic [31:0] value;
+      $display("q0 stalled at %0d records, then a flit that overflows it", held);
+      ready_percent[0] = 0;
+      wait_core(8);
+      for (int n = 0; n < held / 3; n++) begin
+        list.push_back(FORMAT_TRIPLE_Q0);
+      end
+      for (int n = 0; n < held % 3; n++) begin
+        list.push_back(FORMAT_ALL_Q0);
+      end
+      send_slot_list(list, gap);
+      send_slot_flit(overflow_formats, 0, 0);
+
+      // Later flits while the queue is still full
+      list.delete();
+      for (int m = 0; m < 16; m++) begin
+        list.push_back(m % 2 ? FORMAT_SPLIT_THREE : FORMAT_TWO_AND_ONE);
+      end
+      send_slot_list(list, 1);
+      wait_sent();
+      wait_core(30);
+      $display("q0 holds %0d records, %0d dropped", model.records[0], model.dropped_messages[0]);
+      if (model.records[0] != QUEUE_RECORDS || model.overflow[0] != 1'b1) begin
+        fail("bench stimulus did not overflow q0");
+      end
+      ring_read(ADDRESS_STATUS, value);
+
+      // Release q0: every kept message, then every later one, arrives in order
+      ready_percent[0] = 100;
+      drain();
+      list.delete();
+      for (int m = 0; m < 32; m++) begin
+        list.push_back(m % 3 ? FORMAT_TRIPLE_Q0 : FORMAT_TWO_AND_ONE);
+      end
+      send_slot_list(list, 0);
+      drain();
+      ring_write(ADDRESS_STATUS, 32'h0000_0001);
+      ring_read(ADDRESS_STATUS, value);
+    endtask
+
+    // Stalled consumers overflow the queues
     task test_overflow();
       logic [31:0] value;
-      int patterns[5][4] = '{
+      int patterns[8][4] = '{
         '{FORMAT_ALL_Q0, FORMAT_ALL_Q0, FORMAT_ALL_Q0, FORMAT_EACH},
         '{FORMAT_ALL_Q0, FORMAT_EACH, FORMAT_EACH, FORMAT_EACH},
-        '{FORMAT_ALL_Q0, FORMAT_ALL_Q0, FORMAT_EACH, FORMAT_EACH},
-        '{FORMAT_ALL_Q0, FORMAT_ALL_Q0, FORMAT_ALL_Q0, FORMAT_ALL_Q0},
-        '{FORMAT_ALL_Q2, FORMAT_ALL_Q2, FORMAT_EACH, FORMAT_ALL_Q2}
+        '{FORMAT_TRIPLE_Q0, FORMAT_EACH, FORMAT_TRIPLE_Q2, FORMAT_EACH},
+        '{FORMAT_TRIPLE_Q0, FORMAT_TRIPLE_Q0, FORMAT_TRIPLE_Q0, FORMAT_TRIPLE_Q0},
+        '{FORMAT_ALL_Q2, FORMAT_ALL_Q2, FORMAT_EACH, FORMAT_ALL_Q2},
+        '{FORMAT_TWO_AND_ONE, FORMAT_EACH, FORMAT_TWO_AND_ONE, FORMAT_EACH},
+        '{FORMAT_EMPTY, FORMAT_EACH, FORMAT_TRIPLE_Q2, FORMAT_SPLIT_TWO},
+        '{FORMAT_ALL_Q0, FORMAT_ALL_Q2, FORMAT_TRIPLE_Q0, FORMAT_EACH}
       };
+      int lanes_zero_two[16] = '{FORMAT_ALL_Q0, FORMAT_ALL_Q1, FORMAT_ALL_Q0, FORMAT_EACH,
+                                 FORMAT_TWO_AND_ONE, FORMAT_SPLIT_THREE, FORMAT_TRIPLE_Q0, FORMAT_EACH,
+                                 FORMAT_EACH, FORMAT_EACH, FORMAT_EACH, FORMAT_EACH,
+                                 FORMAT_SPLIT_TWO, FORMAT_SPLIT_TWO, FORMAT_SPLIT_TWO, FORMAT_SPLIT_TWO};
+      int part_lane[16] = '{FORMAT_ALL_Q1, FORMAT_TRIPLE_Q0, FORMAT_TWO_AND_ONE, FORMAT_TRIPLE_Q0,
+                            FORMAT_TRIPLE_Q0, FORMAT_EACH, FORMAT_EACH, FORMAT_EACH,
+                            FORMAT_EMPTY, FORMAT_EMPTY, FORMAT_EMPTY, FORMAT_EMPTY,
+                            FORMAT_HIGH_PAIR, FORMAT_HIGH_PAIR, FORMAT_HIGH_PAIR, FORMAT_HIGH_PAIR};
 
       load_work_tables();
+      set_ready(100);
+
+      // The second of two messages in lanes 0 and 2 is dropped, right behind the fill
+      overflow_q0(127, lanes_zero_two, 0);
+
+      // Two messages of a lane kept and its third dropped, after a gap
+      overflow_q0(126, part_lane, 6);
+      check_counters();
+
       ready_percent[0] = 0;
       ready_percent[1] = 100;
       ready_percent[2] = 0;
       ready_percent[3] = 100;
+      wait_core(8);
       $display("q0 and q2 stalled, 64 flits");
       for (int n = 0; n < 64; n++) begin
         int formats[16];
         int pick;
         for (int j = 0; j < 4; j++) begin
-          pick = random_below(5);
+          pick = random_below(8);
           for (int k = 0; k < 4; k++) begin
             formats[4 * j + k] = patterns[pick][k];
           end
@@ -2389,8 +2724,8 @@ module ribble_flp_tb;
       end
       wait_sent();
       wait_core(30);
-      $display("entries kept q0 %0d q2 %0d, dropped q0 %0d q2 %0d", model.entries[0],
-               model.entries[2], model.dropped_entries[0], model.dropped_entries[2]);
+      $display("records kept q0 %0d q2 %0d, dropped q0 %0d q2 %0d", model.records[0],
+               model.records[2], model.dropped_messages[0], model.dropped_messages[2]);
       if (model.overflow != 4'b0101) begin
         fail("bench stimulus did not overflow q0 and q2");
       end
@@ -2422,10 +2757,10 @@ module ribble_flp_tb;
       ready_percent[3] = 0;
       $display("q1 and q3 stalled, 48 flits");
       for (int n = 0; n < 48; n++) begin
-        int odd[3] = '{FORMAT_ALL_Q1, FORMAT_ALL_Q3, FORMAT_EACH};
+        int odd[5] = '{FORMAT_ALL_Q1, FORMAT_ALL_Q3, FORMAT_EACH, FORMAT_TRIPLE_Q1, FORMAT_TRIPLE_Q3};
         int formats[4];
         for (int j = 0; j < 4; j++) begin
-          formats[j] = odd[random_below(3)];
+          formats[j] = odd[random_below(5)];
         end
         send_work_flit(formats, random_below(2), 0);
       end
@@ -2785,6 +3120,38 @@ module ribble_flp_tb;
       end
       drain();
       check_counters();
+
+      // Twelve messages a beat for one queue, three flits each, so the third waits for credits
+      $display("twelve messages a beat to one queue, 12 flits, every qN_ready high");
+      set_ready(100);
+      clear_measurements();
+      for (int n = 0; n < 12; n++) begin
+        int triple[4];
+        for (int j = 0; j < 4; j++) begin
+          triple[j] = FORMAT_TRIPLE_Q0 + n / 3;
+        end
+        send_work_flit(triple, 0);
+      end
+      drain();
+      $display("%0d beats in %0d cycles, %0d cycles waiting for credits", beats_taken,
+               last_beat_edge - first_beat_edge + 1, credit_stalls);
+      if (credit_stalls == 0) begin
+        fail("the link never waited for credits");
+      end
+
+      $display("twelve messages a beat with backpressure, 16 flits");
+      set_ready(40);
+      for (int n = 0; n < 16; n++) begin
+        int mixed[4];
+        for (int j = 0; j < 4; j++) begin
+          mixed[j] = chance(75) ? FORMAT_TRIPLE_Q0 + random_below(4) : FORMAT_SPLIT_THREE;
+        end
+        send_work_flit(mixed, random_below(2));
+      end
+      wait_sent();
+      set_ready(100);
+      drain();
+      check_counters();
     endtask
 
     task drain_others();
@@ -2851,6 +3218,7 @@ module ribble_flp_tb;
       restore_credits();
       clear_measurements();
       latency_max = 0;
+      latency_min = 1000;
       latency_count = 0;
       transfer_logging = 0;
       node_buffer_valid = 0;
