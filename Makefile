@@ -192,6 +192,7 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 # record its figures. It takes long and much memory: run one at a time.
 signoff: $(FINAL_STAMP)
 	$(PYTHON_EXE) scripts/bump_sources.py --check $(RESULTS_DIR)/final.def signoff/$(DESIGN).sources.toml
+	$(MAKE) views
 	$(MAKE) -k checks check_floorplan 2>&1 | tee $(LOG_DIR)/checks.log
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 4 --record 2>&1 | tee $(LOG_DIR)/signoff.log
 
@@ -206,13 +207,14 @@ ir_map:
 	$(PYTHON_EXE) scripts/ir_map.py --vdd $(IR_DIR)/VDD.voltage.csv --vss $(IR_DIR)/VSS.voltage.csv \
 	  --supply 0.7 --limit-pct 2.4 --scale 1.5 --out doc/ir_map.png
 
-# Continuous integration, in about 25 minutes: the sign-off's checks of the
-# sources beside the flow through placement, then the floorplan check, the
-# checks' own tests, equivalence of the placed netlist and the early
-# sign-off on the placed DEF
-.PHONY: ci ci_function ci_layout
+# Continuous integration, in about 20 minutes: the sign-off's checks of the
+# sources beside the flow through placement. Once placement is done, the
+# floorplan check, the checks' own tests and equivalence of the placed
+# netlist run beside the early sign-off on the placed DEF, whose nine timing
+# runs take most of the time.
+.PHONY: ci ci_function ci_layout ci_early
 ci:
-	$(MAKE) -j 2 ci_function ci_layout
+	$(MAKE) -j 3 ci_function ci_layout ci_early
 
 ci_function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 \
@@ -220,7 +222,9 @@ ci_function:
 
 ci_layout: $(PLACE_STAMP)
 	$(MAKE) check_floorplan test_checks check_equivalence_place
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/4_place.def -j 4 \
+
+ci_early: $(PLACE_STAMP)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/4_place.def -j 6 \
 	  --out build/signoff/ci_early
 
 # Floorplan and scan targets of the placed design
@@ -256,3 +260,4 @@ clean_build:
 
 # The project's checks of netlists and layouts
 include checks.mk
+include views.mk
