@@ -261,3 +261,4 @@ clean_build:
 # The project's checks of netlists and layouts
 include checks.mk
 include views.mk
+include picture.mk
