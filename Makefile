@@ -190,11 +190,17 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 
 # Build every level to GDS, run the project's checks and the sign-off, and
 # record its figures. It takes long and much memory: run one at a time.
+# The whole sign-off run after the views and the project's checks. Give
+# SIGNOFF_FLAGS="--record --release" for a release.
+SIGNOFF_JOBS ?= 10
+SIGNOFF_FLAGS ?= --record
 signoff: $(FINAL_STAMP)
 	$(PYTHON_EXE) scripts/bump_sources.py --check $(RESULTS_DIR)/final.def signoff/$(DESIGN).sources.toml
 	$(MAKE) views
-	$(MAKE) -k checks check_floorplan 2>&1 | tee $(LOG_DIR)/checks.log
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j 4 --record 2>&1 | tee $(LOG_DIR)/signoff.log
+	checks=0; $(MAKE) -k checks check_floorplan 2>&1 | tee $(LOG_DIR)/checks.log || checks=$$?; \
+	  $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | \
+	  tee $(LOG_DIR)/signoff.log; \
+	  test $$checks -eq 0 || { echo "signoff: the project's checks failed, see $(LOG_DIR)/checks.log"; exit 1; }
 
 # Supply bumps of the routed layout for the sign-off IR-drop check
 bump_sources: $(FINAL_STAMP)
