@@ -113,6 +113,55 @@ foreach clock [all_clocks] {
 close $report
 puts "clock: arrivals of every pin in $::env(CLOCK_REPORT)"
 
+# Count the tree cells between the clock port and each clock gate
+proc tree_depth {iterm} {
+  set depth 0
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return -1
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return $depth
+    }
+    incr depth
+    set input ""
+    foreach term [[$driver getInst] getITerms] {
+      if {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK}} {
+        set input $term
+        break
+      }
+    }
+    if {$input eq ""} {
+      return $depth
+    }
+    set iterm $input
+  }
+}
+
+# Report where the clock gates sit, by depth below the clock port
+set levels {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set depth [tree_depth [$inst findITerm CLK]]
+  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  dict lappend levels $depth $arrival
+}
+foreach depth [lsort -integer [dict keys $levels]] {
+  set times [lsort -real [dict get $levels $depth]]
+  puts [format "clock: %d clock gates below %d tree cells, clock pin arrival %.1f to %.1f ps" \
+    [llength $times] $depth [lindex $times 0] [lindex $times end]]
+}
+
 if {$failures > 0} {
   puts "clock: $failures checks failed"
   exit 1
