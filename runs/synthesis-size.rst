@@ -34,3 +34,16 @@ cells (run p1). Earlier runs whose logs are lost gave 84,444 at 32 and
 
 Nothing else was checked in these two runs. The sign-off size check reads
 the final netlist, which holds the repair, hold and clock buffers too.
+
+Several messages per slot
+-------------------------
+
+With several messages per slot (commit f363bba), synthesis at ``WINDOW``
+32 gives 97,424 cells, 29,868 of them registers, 656 clock gates and 3.2%
+SLVT (run f6). The first version of the change, whose steer stage counted
+ranks in one chain, gave 99,235 (run m1). The records take fewer flops than
+the per-entry arrays that they replace (3,456 a queue against 4,224), and
+the record write network, output shifters and record pipeline registers
+add the rest. The specification's planned size is corrected to about
+100,000 cells, and the sign-off size check bounds the synthesized count at
+1.5 times that.

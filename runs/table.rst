@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run was made on 2026-12-20 with eight threads and the slow (SS) and
+Runs p1 to f5 were made on 2026-12-20 and runs m1 to f7 on 2026-12-21, all
+with eight threads but f6 (four) and the slow (SS) and
 fast (FF) corners of the kit. Runs p1 to f2 used the RTL of commit 8eedbad
 with the queue change of f3863e3 from p2 on, and f3 and f4 the RTL of
 commit c16b464, whose ring node adds a synchronizer of the core reset. Setup figures are at SS and hold figures at FF. Before the clock
@@ -31,6 +32,12 @@ f2    final               +53.3 ps   0          +11.3 ps  40       0     34,512 
 f3    final               +103.9 ps  0          +11.8 ps  9        0     34,643     85,140           test-modes
 f4    final               +74.9 ps   0          +12.2 ps  4        0     34,653     85,140 / 114,894 test-modes
 f5    final               +111.3 ps  0          +12.7 ps  22       0     34,566     85,140 / 113,174 signoff
+m1    synthesis           \-         \-         \-        \-       \-    \-         99,235           several-messages
+p3    placement           -4.92 ps   -4.9 ps    +20.7 ps  \-       \-    53.4%      99,235           several-messages
+g3    global route        +20.7 ps   0          +10.2 ps  63       \-    35,797     99,235           several-messages
+c6    tree, stopped       \-         \-         \-        \-       \-    \-         97,424           several-messages
+f6    final               +21.9 ps   0          +12.0 ps  56       0     35,652     97,424 / 123,155 several-messages
+f7    final               +21.9 ps   0          +12.0 ps  56       0     35,652     97,424 / 123,155 several-messages
 ===== =================== ========== ========== ========= ======== ===== ========== ================ ==============
 
 Runs p1 and p2 give utilization after detailed placement in place of the
@@ -48,3 +55,8 @@ Run f5 is f4 with a buffer at every signal port (``flow/place.tcl`` at
 commit 4b6b3da), which the sign-off run s2 asked for. Its overflow is the
 last count that the global router printed, with no edge short of tracks.
 The whole sign-off runs s1 to s3 are recorded in ``signoff.rst``.
+
+Runs m1 to f7 took the RTL with several messages per slot (commit
+f363bba; m1 to g3 with an earlier steer stage) through the flow, and are
+recorded in ``several-messages.rst``. The results of f7 stand in
+``build/f7`` and those of f6, the same layout, in ``build/ribble_flp``.
