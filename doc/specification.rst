@@ -533,25 +533,77 @@ drop is expected over the crossbar, which has the highest toggle density.
 Clock tree
 ----------
 
-``core_clk`` enters at the southwest corner. The plan is a trunk of large
-buffers on M6 and M7 to the middle of the strip, with the clock gates at the
-first level under its taps and the ungated groups brought to the same depth
-through an always-enabled gate or a matching delay cell (review R10).
+``core_clk`` enters at the southwest corner. The router's tree builder
+builds its tree with the clock wire model on M5, from SLVT buffers of
+BUFx12f to BUFx24, and sizes the clock gates too. The twelve SRAM clock pins
+are taken off the clock before the tree is built and hung on the register
+tree afterwards, each through a buffer beside a tree driver, aimed 30 ps
+before the mean register arrival so that the SRAM inputs gain hold time.
 Insertion delay must stay within 350 ps and skew within 80 ps at the slow
 corner, measured by the project's own script over every register and macro
 clock pin.
 
-The flow builds the tree with the router's tree builder, with the clock wire
-model on M5, and without a trunk of its own. The twelve SRAM clock pins are
-taken off the clock before the tree is built and hung on the register tree
-afterwards, each through a buffer beside a tree driver, aimed 30 ps before the
-mean register arrival so that the SRAM inputs gain hold time. The builder puts
-the clock gates 4 to 8 buffers below the clock pin, mostly 6, and balances
-the gated and ungated branches itself. On the routed layout of run f4 the
-insertion delay is 315.3 ps and the skew 49.6 ps, within both limits, but the
-gates are not at the first level, so idle power is higher than the plan
-assumes. This is an open item. ``ring_clk`` gets a small tree of its own
-(173.8 ps insertion, 29.5 ps skew in f4).
+The first plan put the clock gates at the first level under a trunk of
+large buffers. The tree that is built puts each gate beside its registers
+instead, at the leaf level of the trunk, and balances the gated and ungated
+branches itself. The table gives where the gates sit in layout f6, measured
+by the clock script on the extracted routed layout at the slow corner.
+
+================== =========== =============================
+Tree cells above   Gates       Arrival at the gate (ps)
+================== =========== =============================
+1 (ring clock)     3           102.7 to 103.8
+4                  4           163.1 to 172.4
+5                  37          199.6 to 212.9
+6                  608         225.5 to 262.1
+7                  4           250.8 to 250.9
+================== =========== =============================
+
+The trunk above the gates therefore switches in every cycle, also when the
+link is idle, and it is most of the idle standard-cell power. Its cost and
+the tree's delays are these, all in f6 at the slow corner.
+
+========================================= ===================== ==========
+Figure                                    f6                    Limit
+========================================= ===================== ==========
+core_clk insertion delay                  303.3 ps              350 ps
+core_clk skew                             54.2 ps               80 ps
+ring_clk insertion delay and skew         163.5 ps, 15.9 ps
+idle standard-cell power, share of full   12.1% (5.32 mW)       15%
+========================================= ===================== ==========
+
+Gates at the first level would not shorten the tree, and they would save
+only the trunk's own wire and buffers, because most of the trunk's load is
+the gates' clock pins, which switch wherever the gates sit. The large gates
+(ICGx8DC and its kin) load the trunk with twice the pin capacitance of
+ICGx4, but a tree built without them (run c6) put the registers 55 ps
+later, so they stay. ``ring_clk`` gets a small tree of its own.
+
+Known risks, measured
+---------------------
+
+The requirements name three risks. These are their figures in layout f6.
+
+Descriptor read into the select decode
+  The descriptor macros feed the select register and the record valids in
+  the same cycle. The worst such path runs from a descriptor macro through
+  the field checks to a record valid, with 35.4 ps of slack at the slow
+  corner (extracted routed layout, functional mode). The byte selects
+  themselves take only an adder on the macro output and have more slack.
+
+Crossbar region
+  The crossbar's 852 lane registers lie between x = 52.6 and 84.9 um and
+  y = 32.1 and 126.6 um (10% to 90% of them). Standard cells fill 46.1% of
+  that area, against about 43% over all the area outside the macros. None
+  of the 54 gcell edges of the first global route's congestion report lies
+  in it. Its static IR drop is given with the sign-off run's IR map in the
+  README.
+
+Clock entry at one corner
+  The queue macros and output registers lie along the far edges. The tree
+  reaches them within the insertion and skew limits (303.3 ps and 54.2 ps
+  above), with the gates at the leaf level of the trunk, and idle power
+  within its limit (12.1% of full load at the slow corner).
 
 Timing budget
 -------------
