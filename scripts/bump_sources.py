@@ -44,7 +44,7 @@ def read_def(path):
                 if match and net in straps:
                     x1, y1, x2, y2 = (int(value) for value in match.groups())
                     if x1 == x2 and y1 != y2:
-                        straps[net].append(x1)
+                        straps[net].append((x1, min(y1, y2), max(y1, y2)))
     if units is None or die is None:
         sys.exit(f"bump_sources: FAIL, no UNITS or DIEAREA in {path}")
     width = (die[2] - die[0]) / units
@@ -52,12 +52,16 @@ def read_def(path):
     for name in straps:
         if not straps[name]:
             sys.exit(f"bump_sources: FAIL, no vertical {LAYER} strap of {name} in {path}")
-        straps[name] = sorted(x / units for x in straps[name])
+        straps[name] = sorted((x / units, low / units, high / units) for x, low, high in straps[name])
     return width, height, straps
 
 
 def place_bumps(width, height, straps):
-    """Put VDD bumps in rows 25, 75, ... um and VSS bumps in rows 50, 100, ... um."""
+    """Put VDD bumps in rows 25, 75, ... um and VSS bumps in rows 50, 100, ... um.
+
+    A row is kept only where the straps of its net reach it, so that every
+    bump lands on metal.
+    """
     columns = []
     x = PITCH / 2
     while x < width:
@@ -68,9 +72,11 @@ def place_bumps(width, height, straps):
         points = []
         y = first_row
         while y < height:
-            for column in columns:
-                nearest = min(straps[name], key=lambda strap: abs(strap - column))
-                points.append((nearest, y))
+            reaching = [strap for strap in straps[name] if strap[1] <= y <= strap[2]]
+            if reaching:
+                for column in columns:
+                    nearest = min(reaching, key=lambda strap: abs(strap[0] - column))
+                    points.append((nearest[0], y))
             y += PITCH
         sources[name] = points
     return sources
