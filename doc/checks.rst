@@ -3,13 +3,14 @@ Ribble-FLP project checks
 
 The sign-off command judges timing, layout, the testbench and the gate-level
 runs of the bench. The targets that the specification gives to the project's
-own scripts are checked by the make targets below, which ``checks.mk``
-defines. Each target prints its progress and ends with a pass or a ``FAIL``
-line, and exits non-zero on a miss and whenever it cannot run (a missing
-file, tool, report line or result, or a time-out).
+own scripts are checked by the make targets below, which ``checks.mk``,
+``views.mk`` and the Makefile define. Each check prints its progress and ends
+with a pass or a ``FAIL`` line, and exits non-zero on a miss and whenever it
+cannot run (a missing file, tool, report line or result, or a time-out).
 
-Each check reads the final netlist ``build/ribble_flp/final.v`` and the final
-database ``build/ribble_flp/final.odb`` unless you give another, for example::
+Each check of the netlist and layout reads the final netlist
+``build/ribble_flp/final.v`` and the final database
+``build/ribble_flp/final.odb`` unless you give another, for example::
 
     make check_scan_shift CHECK_NETLIST=build/ribble_flp/4_place.v
     make check_clock CHECK_DATABASE=build/ribble_flp/final.odb
@@ -39,13 +40,43 @@ check_clock               insertion delay at most 350 ps and skew  routed databa
                           at most 80 ps at every register and
                           macro clock pin, slow corner
 check_power               idle power at most 15% and quarter-load  netlist, routed database
-                          power at most 40% of full load
+                          power at most 40% of full load, slow
+                          corner
 check_bist                the bench's memory test passes           netlist
 check_floorplan           outline, macros, pins, chains and        ``4_place.odb``
                           layers
+bump_sources              the IR-drop sources in                   ``final.def``
+                          ``signoff/ribble_flp.sources.toml``
+                          match the bumps of the routed layout
+                          (with ``--check``)
+views                     the abstract, the pin order and the      final layout and
+                          stand-alone SDC files pass their checks  netlist
+                          before they take their names
 ========================= ======================================== ========================
 
-``make checks`` runs every check but the floorplan check, one at a time.
+Where they run
+--------------
+
+CI (``make ci``) runs the sign-off command's lock, design, bench, mutants
+and coverage checks and the early sign-off on the placed DEF. Beside them it
+runs ``check_floorplan``, ``test_checks`` and ``check_equivalence_place`` on
+the flow through placement. No check of the final netlist or layout runs in
+CI, because CI builds no final layout.
+
+``make checks`` runs, one at a time, ``check_equivalence``,
+``check_scan_shift``, ``check_reset_x_rtl``, ``check_reset_x``,
+``check_cells``, ``check_clock``, ``check_power`` and ``check_bist`` on the
+final netlist and layout.
+
+``make signoff`` first runs ``bump_sources --check`` and stops if it fails.
+It then builds the views with their checks, runs ``make checks`` and
+``check_floorplan``, and runs the whole sign-off. The sign-off runs even when
+a project check has failed, and ``make signoff`` then exits non-zero.
+
+Only on request run ``test_checks_final`` (the tests of the clock and memory
+test checks), ``test_views`` (the tests of the view checks) and
+``compare_views``, which reports port paths of the timing models beside those
+of the routed block and judges nothing.
 
 Equivalence
 ~~~~~~~~~~~
@@ -71,12 +102,13 @@ Scan shift
 
 The script traces each chain in the netlist from ``scan_out`` back to
 ``scan_in`` through the scan flops' ``SI`` and ``QN`` pins, buffers,
-inverters and lockup latches. Because the ASAP7 scan flop has only ``QN``,
-each flop inverts, so a chain of n flops with k inverters on its links
-delivers its input after n clock edges, inverted when n + k is odd. A testbench
-written for the netlist then shifts a random pattern into all 16 chains at
-once at 10 ns with ``test_mode`` and ``scan_en`` high, and compares every bit
-that leaves each chain with the expected one. The chain order is written to
+inverters and lockup latches, and fails unless chain i starts at
+``scan_in[i]``. Because the ASAP7 scan flop has only ``QN``, each flop
+inverts, so a chain of n flops with k inverters on its links delivers its
+input after n clock edges, inverted when n + k is odd. A testbench written
+for the netlist then shifts a random pattern into all 16 chains at once at
+10 ns with ``test_mode`` and ``scan_en`` high, and compares every bit that
+leaves each chain with the expected one. The chain order is written to
 ``chains.txt`` in the work folder.
 
 Reset
@@ -117,6 +149,11 @@ arrival. The constraints' 5% late derate is included, so the figures are
 pessimistic by up to 5%. Ring clock pins are judged on ``ring_clk`` and the
 macros on ``core_clk``.
 
+The check then counts, for every clock gate, the tree cells between the
+clock port and the gate's clock pin, and prints the gates of each depth with
+the range of their clock arrival. This report shows where the tree builder
+put the gates and is not judged.
+
 Power
 ~~~~~
 
@@ -136,11 +173,15 @@ load are the traffic of ``+test=idle``, ``+test=quarter`` and
 3. Each net's activity is copied onto the cell pins of the net, because the
    timer reads SAIF records as instance pins. The timer then reads the routed
    database, the extracted parasitics, the functional constraints and this
-   SAIF, and reports power at the typical corner. The check fails if a pin is
-   left without activity.
+   SAIF, and reports power at the slow corner (SS) and at the typical
+   corner (TT). The SRAMs have one view, which is read for both. The check
+   fails if a pin is left without activity.
 
 Standard-cell power is the total less the macro group, and is compared
-with that of the workload run. The method has these limits:
+with that of the workload run at the same corner. The limits are judged at
+the slow corner, where the specification's targets hold and leakage is
+highest. The typical corner is printed beside it and not judged. The method
+has these limits:
 
 * The simulation has no delays, so glitches are not counted, and
   combinational power is low by their share.
@@ -148,8 +189,6 @@ with that of the workload run. The method has these limits:
   clock tree and repair buffers are then in the activity.
 * The SRAMs' Liberty gives a clock power that does not follow their
   accesses, so the macro group is outside the ratio.
-* Leakage is counted at the typical corner, where it is a small share. At
-  the slow corner it is about seven times larger and raises the idle share.
 
 Memory test
 ~~~~~~~~~~~
@@ -158,6 +197,95 @@ The bench's ``+test=bist`` run is repeated with the netlist in place of the
 RTL, from a random start state of the netlist, as the sign-off gate-level
 runs do. It passes when the bench's last line is ``BENCH PASS`` with no error
 line.
+
+Bump sources
+~~~~~~~~~~~~
+
+The sign-off IR-drop check feeds each rail at the points listed in
+``signoff/ribble_flp.sources.toml``, which the sign-off configuration
+includes. ``scripts/bump_sources.py`` derives them from the vertical M9
+straps in the routed DEF. It lays a 50 um grid over the die, with VDD in the
+rows at y = 25, 75, 125 um and so on and VSS in the rows between them, and
+puts each bump on the nearest M9 strap of its net. ``make bump_sources``
+writes the file. With ``--check`` the script writes nothing and fails when
+the file differs from what the layout gives, and ``make signoff`` runs it so
+before anything else.
+
+The script does not check that a bump lies within its strap's length. The
+die of f6 is 226.8 um tall, so the script puts a fifth VDD row at
+y = 225 um, beyond the ends of the M9 straps at y = 224.649 um. This was
+read from the final DEF of f6, and the script was not run on it. The
+committed file was written from f5 and has four VDD rows, so the check in
+``make signoff`` fails on f6 until ``make bump_sources`` writes the file
+again.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes each checked view under a temporary name and gives it
+its own name only once its check has passed:
+
+* ``scripts/check_abstract.py`` compares the LEF with the final DEF. The
+  abstract's size must be the die, its pins must be the layout's, ``VDD``
+  and ``VSS`` must each be on M8 and M9, and the routing layers obstructed
+  must be exactly M1 to M7.
+* ``scripts/check_pin_order.tcl`` runs ``flow/pins.tcl`` with its settings
+  on a stand-in for the database and records the edge, layer and group of
+  every pin that it places. Every pin of the CSV must be one of them, on its
+  edge and layer, no planned pin may be missing, and each group must run one
+  way along its edge in the plan's order. Positions are not judged.
+* ``scripts/check_view_sdc.tcl`` reads each mode's SDC alone against the
+  final netlist in a fresh session at the slow corner. A line that sources a
+  file, names a path, names the library of one corner or reads a variable
+  fails, and so does every warning or error while the file is read.
+
+The SPEF and Liberty files have no check of their own. ``make
+compare_views`` times a few port paths of each interface on each Liberty
+model and on the routed block with its SPEF at the same corner, and writes
+both to ``build/ribble_flp/views/compare.rpt`` for you to compare. It counts
+the budgets from the clock edge at the ports, so its slacks are not those of
+sign-off.
+
+Results on f6
+-------------
+
+``make checks`` and ``make check_floorplan`` were run on the final netlist
+and layout of f6, with the work files in ``build/checks_f6``, and every
+check passed.
+
+=================== ==============================================================
+Check               Result on f6
+=================== ==============================================================
+equivalence         equivalent, 5,031 compare points and no difference, the 12
+                    SRAMs compared at their pins, 164 s
+scan shift          16 chains of 1,866 to 1,867 flops, 29,861 flops in all,
+                    257 or 258 bits checked on each chain
+reset, RTL and      no control output unknown in any of 400 samples
+netlist
+cells               SLVT 1.5% of 123,155 logic cells, 98.3% of 29,868 flops
+                    behind clock gates (491 on the ``core_clk`` port and 13
+                    behind the ring clock multiplexer)
+clock               ``core_clk`` 249.1 to 303.3 ps at 29,683 pins, insertion
+                    303.3 ps and skew 54.2 ps, ``ring_clk`` 147.7 to 163.5 ps at
+                    198 pins, insertion 163.5 ps and skew 15.9 ps
+clock gates         3 gates at depth 1, 4 at 4, 37 at 5, 608 at 6 and 4 at 7
+(not judged)        tree cells, the 608 clocked at 225.5 to 262.1 ps
+power, SS           idle 5.32 mW (12.1%), quarter load 15.37 mW (35.0%) of
+                    43.93 mW at full load
+power, TT (not      idle 5.44 mW (10.1%), quarter load 18.09 mW (33.6%) of
+judged)             53.84 mW at full load
+memory test         ``BENCH PASS`` on the final netlist, 186 s
+floorplan           every item passed on ``4_place.odb``, core 288.1 by
+                    222.5 um at 47.8%, chains balanced within one flop
+=================== ==============================================================
+
+The view checks passed on the views written from the final layout of f6:
+the abstract is 292.464 by 226.800 um with 1,272 pins, the pin order holds
+1,270 pins on the edges and layers of the plan, and the three SDC files
+read cleanly against the final netlist. On those views ``compare_views``
+found the model and the block within 0.6 ps of each other on every path
+that it reports. The bump sources check was not run on f6 (see Bump
+sources).
 
 Tests of the checks
 -------------------
@@ -180,11 +308,37 @@ test_checks_cells         ``cells_bad.v``, over the SLVT share and with most
 test_checks_clock         ``check_clock_bad.tcl``, one leaf of the tree made
                           300 ps slower
 test_checks_power         ``power_bad/``, reports whose idle and quarter-load
-                          power are a third and a half of full load
+                          power are a third and a half of full load at both
+                          corners, and ``power_slow_bad/``, reports whose
+                          idle power is 17.1% of full load at the slow
+                          corner and 10.5% at the typical one, with the
+                          quarter load within its limit
 test_checks_bist          ``bist_bad_plusargs.txt``, a stuck bit in one queue
                           bank that the run does not expect
+test_check_floorplan      ``check_floorplan_bad_settings.tcl``, settings with
+                          the queues of the north row swapped
+test_count_cells          ``count_cells_bad.v``, a netlist that breaks the
+                          cell rules
+test_clock_mux            ``clock_mux_bad.v``, a ring reset synchronizer
+                          clocked from ``ring_clk`` with no test clock mux
+                          (``clock_mux_good.v`` passes first)
+test_bump_sources         ``bump_sources_bad.toml``, sources with one VDD
+                          bump of the second row misplaced, against the
+                          small layout ``bump_sources.def``
+test_views                ``abstract_bad.lef`` against ``abstract_case.def``
+                          (too tall, a pin missing, VDD on M9 alone, M8
+                          obstructed), ``pin_order_bad.csv`` (a pin on the
+                          wrong edge, one on the wrong layer, one out of
+                          order), and ``view_sdc_bad.sdc`` against
+                          ``clock_mux_good.v`` (a sourced file, a path, a
+                          library of one corner and a missing port)
 ========================= ==================================================
 
-``make test_checks`` runs the quick ones with the floorplan check's test.
-``make test_checks_final`` runs those of the clock and the memory test, which
-need the final layout and take minutes.
+Most tests also look for the expected ``FAIL`` reason in the log. The tests
+of the bump sources, the cell count and the clock mux look only at the exit
+status, so a crash of those scripts would pass as the expected failure.
+
+``make test_checks`` runs the quick ones, the floorplan check's test
+included, and CI runs it. ``make test_checks_final`` runs those of the clock
+and the memory test, which need the final layout and take minutes.
+``make test_views`` runs those of the views.

@@ -11,4 +11,6 @@ specification.rst            the design, floorplan, clocking and budgets
 interface.rst                ports, registers and behaviour, for verification
 design_review.rst            review findings, their fixes and covering tests
 checks.rst                   the project's own checks of netlists and layouts
+integration.rst              pins, clocks, resets, power, test and views
+power.rst                    power at idle, quarter and full load
 ============================ ==================================================
