@@ -1,0 +1,78 @@
+Hand-off views of f6
+====================
+
+``make views`` wrote the views of layout f6 with four threads (run v1, in
+``build/views_f5``, a folder named before f6 replaced f5 in
+``build/ribble_flp``). Each view is written under a temporary name and
+takes its own name only once its check has passed. ``make test_views`` saw
+each check fail on its bad case.
+
+Abstract and pins
+-----------------
+
+The LEF abstract is 292.464 by 226.8 um, the DIEAREA of the final DEF, and
+has 1,272 pins, as many as the DEF (1,270 signal pins, VDD and VSS). The
+stock abstract put the supply pins on M9 alone and obstructed M8 and M9. The
+script therefore adds the M8 straps to the supply pins and takes the M8 and
+M9 straps out of the obstructions, so VDD and VSS each have 27 shapes on M9
+and 21 on M8, and M1 to M7 are obstructed over the whole die.
+
+The pin order holds 514 pins on the west edge, 584 on the east, 132 on the
+north and 40 on the south, each with its layer and position, in the order
+along its edge. Every pin is on the edge and layer that ``flow/pins.tcl``
+plans, in its order.
+
+Constraints and parasitics
+--------------------------
+
+The SDC of each mode was written after reading the mode's constraints on
+the built tree, and read back alone against ``final.v`` in a fresh
+``openroad`` session without a warning (2 clocks, 607 inputs, 663 outputs).
+The port budgets keep the ``-reference_pin`` on the register nearest the
+mean clock arrival, as the sign-off times them. The three SPEF files come
+from one extraction a corner. The kit's rules hold a single model, so they
+are the same.
+
+Timing models
+-------------
+
+Each Liberty model was written in a session of its own from the functional
+constraints without their driving cells. ``make compare_views`` timed port
+paths of each model and of the routed block with the same SPEF and SDC, one
+corner and one design a session, with budgets counted from the clock edge
+at the port, since the model has no register inside to refer to. Slack in
+ps, block / model:
+
+====================== ====== =================== =================== ===================
+Path                   Check  SS                  TT                  FF
+====================== ====== =================== =================== ===================
+from beat_data[7]      setup  626.5 / 626.5       643.7 / 643.7       647.9 / 647.8
+from beat_data[7]      hold   -153.4 / -153.5     -143.8 / -143.8     -141.5 / -141.5
+from q1_ready          setup  347.3 / 346.9       411.6 / 411.1       445.1 / 444.7
+from q1_ready          hold   -178.2 / -178.0     -157.2 / -156.8     -149.9 / -149.6
+to q1_data[5]          setup  -65.4 / -65.9       77.1 / 76.7         154.7 / 154.4
+to q1_data[5]          hold   446.4 / 446.3       328.2 / 328.2       263.5 / 263.4
+from ring_in_data[3]   setup  5229.9 / 5230.1     5319.3 / 5319.5     5369.1 / 5369.3
+from ring_in_data[3]   hold   -32.2 / -32.5       -38.1 / -38.4       -40.8 / -41.1
+to ring_out_data[3]    setup  5141.4 / 5140.8     5241.5 / 5241.1     5295.5 / 5295.1
+to ring_out_data[3]    hold   245.8 / 246.0       170.7 / 170.8       128.9 / 129.0
+====================== ====== =================== =================== ===================
+
+Model and block agree within 0.6 ps. The negative slacks come from counting
+the budgets from the clock edge at the port instead of the mean register
+arrival. With the sign-off SDC and its reference pin the block reads
+336.4 / 94.6, 57.1 / 69.8, 195.0 / 168.6, 5068.6 / 83.2 and 5290.8 / 118.5
+ps at SS (setup / hold, in the order of the table).
+
+The model's delay arcs leave out the block's derates, while its check arcs
+include them: without the derates, the output delay came out 25 ps short at
+SS and the output hold 24 ps optimistic. The chip top must apply the
+block's 5% derates (late 1.05, early 0.95) to the models. The models are of
+the functional mode alone, and the writer left out the exceptions given
+with ``-through`` or ``-to``, such as the bound on ``scan_out``.
+
+Not checked
+-----------
+
+The views were not read by another router or a chip-level timer beyond the
+fresh ``openroad`` sessions above.
