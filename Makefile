@@ -227,7 +227,7 @@ ci_function:
 	  --out build/signoff/ci_function
 
 ci_layout: $(PLACE_STAMP)
-	$(MAKE) check_floorplan test_checks check_equivalence_place
+	$(MAKE) check_floorplan test_checks test_views check_equivalence_place
 
 ci_early: $(PLACE_STAMP)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/4_place.def -j 6 \
