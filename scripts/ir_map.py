@@ -74,10 +74,11 @@ def main():
     rails = []
     for path, ground in ((args.vdd, False), (args.vss, True)):
         drops = read_drops(path, args.supply, ground)
-        worst = max(drop for _, _, drop in drops)
+        worst_x, worst_y, worst = max(drops, key=lambda node: node[2])
         name = "VSS" if ground else "VDD"
         print(f"ir_map: {name} {len(drops)} nodes, worst drop {worst * 1000:.2f} mV "
-              f"({100 * worst / args.supply:.2f}% of {args.supply} V)")
+              f"({100 * worst / args.supply:.2f}% of {args.supply} V) "
+              f"at x {worst_x:.1f} um, y {worst_y:.1f} um")
         rails.append(drops)
 
     # Keep the worst drop of each pixel, the rails side by side with a gap
