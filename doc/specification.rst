@@ -144,8 +144,9 @@ a number.
 
 Synthesis gave 84,055 cells at W = 32 and 83,345 at W = 24 (runs p2 and w24),
 so no legal window comes near 50,000. ``WINDOW`` stays at 32, and the planned
-size is corrected to the synthesized count, 85,140 cells at the frozen RTL
-(run f4), of which 31,120 are flops. The estimate above missed mainly the
+size is corrected to the synthesized count, 85,140 cells at the first frozen
+RTL (run f4), of which 31,120 are flops, and about 100,000 with several
+messages per slot (97,424 in run f6, 29,868 of them flops). The estimate above missed mainly the
 flops: the queues' metadata, output and read-ahead registers and the
 crossbar's lane registers.
 
@@ -851,13 +852,13 @@ netlist of that flow equal to the RTL, before the early sign-off on the
 placed DEF. runs/ keeps the table of runs and a record of each run that
 decided something.
 
-The RTL is frozen at commit c16b464. The last change before the freeze came
-from a run: a four-state simulation of the synthesized netlist left
-``ring_out_valid`` unknown at the first ring access, and the ring node now
-clears its request toggle while the core is in reset. After the freeze an
-RTL change needs a reason from a report, a review finding or a failing test,
-written in its commit. The change to several messages per slot is such a
-change, for review finding S2.
+The RTL was first frozen at commit c16b464 and reopened for review finding
+S2, several messages per slot. It is frozen again at commit f363bba, which
+delivers them. At that freeze the outline is a core of 288.144 by 222.480 um
+in a die of 292.464 by 226.800 um, a die area of 66,331 um2, as the flow
+derives it from the synthesized area of 97,424 cells (run f6). After the
+freeze an RTL change needs a reason from a report, a review finding or a
+failing test, written in its commit.
 
 The self-checking testbench ``ribble_flp_tb`` compares the block with the
 reference model. You select a run with ``+test=NAME``.
