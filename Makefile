@@ -117,7 +117,7 @@ $(call forget_missing,groute,$(RESULTS_DIR)/6_groute.odb)
 $(call forget_missing,route,$(RESULTS_DIR)/7_route.odb)
 $(call forget_missing,final,$(RESULTS_DIR)/final.gds)
 
-.PHONY: synth floorplan pdn place cts groute route final signoff bump_sources check_floorplan test_checks test_count_cells test_check_floorplan test_clock_mux test_bump_sources ir_map clean_build
+.PHONY: synth floorplan pdn place cts groute route final signoff release bump_sources check_floorplan test_checks test_count_cells test_check_floorplan test_clock_mux test_bump_sources ir_map clean_build
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -190,9 +190,9 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 
 # Build every level to GDS, run the project's checks and the sign-off, and
 # record its figures. It takes long and much memory: run one at a time.
-# The whole sign-off run after the views and the project's checks. Give
-# SIGNOFF_FLAGS="--record --release" for a release.
-SIGNOFF_JOBS ?= 10
+# The whole sign-off run after the views and the project's checks, which
+# writes its figures to runs/signoff.csv
+SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?= --record
 signoff: $(FINAL_STAMP)
 	$(PYTHON_EXE) scripts/bump_sources.py --check $(RESULTS_DIR)/final.def signoff/$(DESIGN).sources.toml
@@ -201,6 +201,12 @@ signoff: $(FINAL_STAMP)
 	  $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | \
 	  tee $(LOG_DIR)/signoff.log; \
 	  test $$checks -eq 0 || { echo "signoff: the project's checks failed, see $(LOG_DIR)/checks.log"; exit 1; }
+
+# A release run judges the same layout at the release bars and compares its
+# figures with the committed runs/signoff.csv, so it follows a make signoff
+# whose record is committed
+release: $(FINAL_STAMP)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --release 2>&1 | tee $(LOG_DIR)/release.log
 
 # Supply bumps of the routed layout for the sign-off IR-drop check
 bump_sources: $(FINAL_STAMP)
