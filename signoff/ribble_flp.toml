@@ -3,6 +3,11 @@
 include = ["signoff/ribble_flp.limits.toml", "signoff/ribble_flp.sources.toml"]
 design = "design.json"
 
+# The constraint audits trace the paths of each of the 1,270 ports of about
+# 128,000 placed cells before and after the exceptions, one mode at a time,
+# and took more than the 60 minutes of the default time-outs in run s4
+patience = 8
+
 [files]
 synth = "build/ribble_flp/synth.v"
 def = "build/ribble_flp/final.def"
