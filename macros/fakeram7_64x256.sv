@@ -26,9 +26,9 @@ module fakeram7_64x256 (
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
-        memory[addr_in] <= wd_in | stuck_one;
+        memory[addr_in] <= wd_in | stuck_one | 256'(flp_sram_fault_pkg::every_instance);
       end else begin
-        rd_out <= memory[addr_in] | stuck_one;
+        rd_out <= memory[addr_in] | stuck_one | 256'(flp_sram_fault_pkg::every_instance);
       end
     end
   end

@@ -2919,6 +2919,22 @@ module ribble_flp_tb;
       model.bist_fail_bits = value[11:0];
       model.forget_descriptors();
 
+      // Each of the twelve macros reports its own fault
+      if (faulty) begin
+        flp_sram_fault_pkg::every_instance = 1'b1;
+        run_bist(0, cycles);
+        wait_core(5);
+        flp_sram_fault_pkg::every_instance = 1'b0;
+        ring_access(OPCODE_READ, ADDRESS_BIST_FAIL, 32'h0, status, value);
+        $display("BIST_FAIL %08h with a fault in every macro", value);
+        if (bist_fail !== 1'b1 || value != 32'h0000_0FFF) begin
+          fail($sformatf("BIST_FAIL %08h with a fault in every macro, expected 00000fff", value));
+        end
+        model.bist_done = 1;
+        model.bist_fail = 1;
+        model.bist_fail_bits = value[11:0];
+      end
+
       if (!faulty) begin
         // No beats are taken in memory test mode
         set_ready(100);
