@@ -103,3 +103,67 @@ The constraint audits ended after 101 minutes, and the last checks passed::
     SIGNOFF PASS ribble_flp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The run wrote its figures to ``runs/signoff.csv`` (``--record``).
+
+s4: on f6 from a clean checkout, audits timed out
+-------------------------------------------------
+
+Run s4 judged layout f6 rebuilt from a clean checkout of commit 1cd8fa5
+(RTL of commit f363bba) in a build folder that was a link to an empty
+folder. ``make signoff`` rebuilt the block to GDS with the figures of f6
+and f7, wrote the views, and passed the bump-source check, the floorplan
+check and every project check. Its sign-off step stopped at once, because
+it asked for ``--record`` and ``--release`` together, which the sign-off
+command refuses::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The same command was then run by hand with ``--record`` alone and twelve
+jobs (``signoff run signoff/ribble_flp.toml -j 12 --record``). After 114
+minutes 24 checks had passed and four had failed on one time-out::
+
+    PASS  crossings    11 of 11 items passed, 587 s
+    PASS  equiv        6 of 6 items passed, 933 s
+    PASS  gatesim      24 of 24 items passed, 1732 s
+    PASS  lvs          7 of 7 items passed, 2470 s
+    PASS  drc          3 of 3 items passed, 2964 s
+    PASS  slack        63 of 63 items passed, 3172 s
+    PASS  ir           2 of 2 items passed, 4603 s
+    PASS  routing      6 of 6 items passed, 5403 s
+    ERROR sdc          0 of 1 items passed, 6791 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+    ERROR exceptions   0 of 1 items passed, 6791 s
+    ERROR clocks       0 of 1 items passed, 6791 s
+    ERROR constrained  0 of 1 items passed, 6791 s
+    SIGNOFF FAIL ribble_flp (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions
+
+The four failed checks share the constraint audit of each mode, which traces
+every port's paths before and after the exceptions on the whole layout. On
+f5 it ended within the time-outs. On f6 each audit had finished its first
+pass over the 1,270 ports and begun the second when the hour ran out. The configuration now gives
+every tool eight times its time-out (``patience = 8``), and run s5 repeats
+the four checks alone.
+
+Figures of s4, in the modes func, shift and bist:
+
+====== ============ ============ ============
+Mode   Corner       Setup        Hold
+====== ============ ============ ============
+func   SS           +29.5 ps     +30.4 ps
+func   TT           +182.0 ps    +18.3 ps
+func   FF           +250.8 ps    +11.8 ps
+shift  SS           +702.1 ps    +30.4 ps
+shift  TT           +794.4 ps    +18.3 ps
+shift  FF           +844.9 ps    +11.8 ps
+bist   SS           +29.5 ps     +30.4 ps
+bist   TT           +182.0 ps    +18.3 ps
+bist   FF           +250.8 ps    +11.8 ps
+====== ============ ============ ============
+
+The static drop was 1.62% on VDD and 1.93% on VSS (11.4 and 13.5 mV of
+0.7 V) against the limit of 2.4% (``doc/power.rst``). DRC found no violation
+in the 138 of 690 windows that the deck ran, and left 127,955 markers in 16
+rules that stock blocks break too, which it does not judge. LVS traced the
+GDS's metal and vias to the cells' pins, since the kit has no LVS deck.
+Mutants: 27 of 30 and 18 of 20 in control logic; coverage 100% of lines and
+99.2% of branches. Survivor 7 then got a better test (commit 8bb8d38).
+The run wrote its figures to ``runs/signoff.csv`` (``--record``).
