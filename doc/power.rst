@@ -59,3 +59,34 @@ What the figures leave out
   every cycle. These are estimates.
 * The ring node's own activity in idle, beyond its clock, since the idle run
   sends no ring words.
+
+Static IR drop
+--------------
+
+The sign-off IR check of run s4 solves both rails of layout f6 with the
+workload's standard-cell power and the macros' estimated access power, fed
+from 24 bump points a rail on the M9 straps, 50 um apart. The limit is 2.4%
+at full-load power, the requirements' 3% at 1.25 times it.
+
+===== ================== ======== =====================================
+Rail  Worst drop         Share    Where (um)
+===== ================== ======== =====================================
+VDD   11.37 mV of 0.7 V  1.62%    x 46.4, y 69.0, west of the crossbar
+VSS   13.53 mV of 0.7 V  1.93%    x 273.7, y 25.2, beside queue 3's
+                                  second bank in the southeast corner
+===== ================== ======== =====================================
+
+The crossbar's lane registers lie between x = 52.6 and 84.9 um and
+y = 32.1 and 126.6 um. The worst VDD drop lies just west of that region,
+between it and the framer, where the crossbar's select logic and the
+descriptor column meet, as the requirements expect. The worst VSS drop lies
+instead at the south edge under queue 3's second bank, 25 um below the first
+row of ground bumps. The VDD rows start at y = 25 um and the VSS rows at
+y = 50 um, so the south strip is the farthest from a ground bump, and the
+bank there is charged with its estimated 1.5 mW.
+``make ir_map`` draws both rails from the run's node voltages into
+``doc/ir_map.png``, VDD on the left and VSS on the right, from no drop
+(blue) to the limit (red).
+
+.. image:: ir_map.png
+   :alt: Static IR drop of VDD and VSS in run s4

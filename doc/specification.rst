@@ -597,8 +597,9 @@ Crossbar region
   y = 32.1 and 126.6 um (10% to 90% of them). Standard cells fill 46.1% of
   that area, against about 43% over all the area outside the macros. None
   of the 54 gcell edges of the first global route's congestion report lies
-  in it. Its static IR drop is given with the sign-off run's IR map in the
-  README.
+  in it. The worst static drop of VDD in run s4, 1.62% of 0.7 V, lies just
+  west of it at x = 46.4 um, y = 69.0 um, between the crossbar and the
+  framer (doc/power.rst).
 
 Clock entry at one corner
   The queue macros and output registers lie along the far edges. The tree
