@@ -236,7 +236,7 @@ ci_layout: $(PLACE_STAMP)
 	$(MAKE) check_floorplan test_checks test_views check_equivalence_place
 
 ci_early: $(PLACE_STAMP)
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/4_place.def -j 6 \
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/4_place.def -j 9 \
 	  --out build/signoff/ci_early
 
 # Floorplan and scan targets of the placed design
