@@ -167,3 +167,18 @@ GDS's metal and vias to the cells' pins, since the kit has no LVS deck.
 Mutants: 27 of 30 and 18 of 20 in control logic; coverage 100% of lines and
 99.2% of branches. Survivor 7 then got a better test (commit 8bb8d38).
 The run wrote its figures to ``runs/signoff.csv`` (``--record``).
+
+Partial runs on f6
+------------------
+
+========== ============================================ =========================================
+Run        Checks (``--only``)                          Result
+========== ============================================ =========================================
+f6 timing  slack, electrical (four jobs, 68 minutes)    63 of 63 and 19 of 19 items passed;
+                                                        setup +29.5 ps, hold +11.8 ps
+fn_m1      lock, design, bench, coverage, mutants       all passed; 27 of 30 and 18 of 20 mutants,
+                                                        100% of lines, 99.2% of branches
+fn_fix     the same, after commit 8bb8d38               all passed; 28 of 30 and 18 of 20 mutants
+s5         clocks, sdc, constrained, exceptions, with   running on the s4 build when this record
+           ``patience = 8``                             was written; no result yet
+========== ============================================ =========================================
