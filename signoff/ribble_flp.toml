@@ -6,8 +6,9 @@ design = "design.json"
 # The constraint audits trace the paths of each of the 1,270 ports of about
 # 128,000 placed cells before and after the exceptions, one mode at a time,
 # and took more than the 60 minutes of the default time-outs in run s4.
-# Alone, with patience 8 (160 minutes), they took 115 minutes in run s5; a
-# whole run shares the machine with them, so the time-outs are 240 minutes.
+# Alone in run s5, each audit's session took about 69 of the 160 minutes that
+# patience 8 gave (the run took 115). A whole run shares the machine with
+# them, so the time-outs are now 240 minutes.
 patience = 12
 
 [files]
