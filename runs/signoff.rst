@@ -198,3 +198,66 @@ of the 160 that they now have::
 Every check has therefore passed on the rebuild of f6, 24 in s4 and four in
 s5, but not in one whole run. The block is signed off only when one whole
 run gives SIGNOFF PASS.
+
+s6: on f6 from a clean checkout, SIGNOFF PASS
+---------------------------------------------
+
+Run s6 is ``make signoff`` in a clean checkout of commit 84b4dad, whose
+build folder was a link to an empty folder. Commit 84b4dad differs from
+1cd8fa5 (run s4) in records, documents, the sign-off time-outs
+(``patience = 12``, 240 minutes a tool) and the early sign-off of the
+continuous integration; the RTL is that of commit f363bba. The flow rebuilt
+layout f6 to GDS: its final DEF and netlist have the same checksums as
+those of f6. ``make signoff`` then passed the bump-source check, wrote and
+checked every view, passed every project check (``make checks
+check_floorplan``) and ran ``signoff run signoff/ribble_flp.toml -j 12
+--record``, which took 140 minutes and ended::
+
+    PASS  slack        63 of 63 items passed, 2678 s
+    PASS  ir           2 of 2 items passed, 3891 s
+    PASS  routing      6 of 6 items passed, 4722 s
+    PASS  exceptions   3 of 3 items passed, 6717 s
+    PASS  constrained  26 of 26 items passed, 6718 s
+    PASS  clocks       21 of 21 items passed, 6718 s
+    PASS  sdc          30 of 30 items passed, 6722 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ribble_flp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed as well: lock, size, design, placement, bench,
+structure, coverage, grid, crossings, mutants, equiv, rtl, gatesim, lvs,
+macros, drc, electrical, parasitics, corners and power. The audits' sessions
+began after the timing runs, 45 minutes in, and took 67 minutes.
+
+Worst slack of each mode and corner, from the items of the slack check in
+the run's ``report.json``:
+
+====== ============ ============ ============ ============
+Mode   Corner       Setup        Recovery     Hold
+====== ============ ============ ============ ============
+func   SS           +29.5 ps     +702.2 ps    +30.4 ps
+func   TT           +182.0 ps    +794.4 ps    +18.3 ps
+func   FF           +250.8 ps    +845.0 ps    +11.8 ps
+shift  SS           +4,360.9 ps  +702.2 ps    +30.4 ps
+shift  TT           +4,732.2 ps  +794.4 ps    +18.3 ps
+shift  FF           +4,866.3 ps  +845.0 ps    +11.8 ps
+bist   SS           +29.5 ps     +702.2 ps    +30.4 ps
+bist   TT           +182.0 ps    +794.4 ps    +18.3 ps
+bist   FF           +250.8 ps    +845.0 ps    +11.8 ps
+====== ============ ============ ============ ============
+
+The tables of s3 and s4 give, as the setup of shift, the worst of its late
+checks, which is the recovery of ``core_rst_n`` at its synchronizer
+(+702.1 ps at SS in s4); the setup paths of shift have more than 4.3 ns.
+
+The worst setup path at SS runs from ``u_queue_2.record_allocate_ptr[0]`` to
+the enable of a record store's clock gate. The static drop was 1.62% on VDD,
+at the descriptor table 3 macro (46.4, 69.0 um), and 1.93% on VSS, at queue
+3's bank 1 (273.7, 25.2 um), against the limit of 2.4%. DRC found no
+violation in the 138 of 690 windows that the deck ran and left 127,955
+markers in 16 rules that stock blocks break too, which it does not judge.
+LVS traced the GDS's metal and vias to the cells' pins, since the kit has no
+LVS deck. Mutants: 28 of 30 and 18 of 20 in control logic, with survivors
+12, 27, 93 and 105. The figures that the run wrote are committed as
+``runs/signoff.csv`` (``--record``); the release run compares its own with
+them.
