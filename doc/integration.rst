@@ -154,7 +154,10 @@ check), and every signal port meets a buffer inside the block before any
 logic (f6 timing check).
 
 With these budgets f6 met setup with +29.5 ps in func and bist and
-+702.1 ps in shift at SS, and hold with +11.8 ps at FF (f6 timing check).
++4,360.9 ps in shift at SS, recovery with +702.2 ps in every mode at SS,
+and hold with +11.8 ps at FF (sign-off run s6, which gave the figures of
+the f6 timing check). Hold at a chip top that times the block flat may read
+a few picoseconds worse than the block alone; the block keeps its 11.8 ps.
 The worst setup path in func lies inside the block. The worst output path,
 to ``scan_out[8]``, had +78.9 ps at SS in func and bist. All 63 slack
 items and all 19 electrical items of the f6 timing check passed, over the

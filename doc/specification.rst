@@ -597,7 +597,7 @@ Crossbar region
   y = 32.1 and 126.6 um (10% to 90% of them). Standard cells fill 46.1% of
   that area, against about 43% over all the area outside the macros. None
   of the 54 gcell edges of the first global route's congestion report lies
-  in it. The worst static drop of VDD in run s4, 1.62% of 0.7 V, lies just
+  in it. The worst static drop of VDD in runs s4 and s6, 1.62% of 0.7 V, lies just
   west of it at x = 46.4 um, y = 69.0 um, between the crossbar and the
   framer (doc/power.rst).
 
