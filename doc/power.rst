@@ -63,11 +63,11 @@ What the figures leave out
 Static IR drop
 --------------
 
-The sign-off IR check of runs s4 and s6 (the signed-off run, from a clean
-checkout) solves both rails of layout f6, with the same figures, with the
+The sign-off IR check solves both rails of layout f6 with the
 workload's standard-cell power and the macros' estimated access power, fed
 from 24 bump points a rail on the M9 straps, 50 um apart. The limit is 2.4%
-at full-load power, the requirements' 3% at 1.25 times it.
+at full-load power, the requirements' 3% at 1.25 times it. Runs s4 and s6
+(the signed-off run, from a clean checkout) gave the same figures.
 
 ===== ================== ======== =====================================
 Rail  Worst drop         Share    Where (um)
