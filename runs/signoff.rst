@@ -261,3 +261,38 @@ LVS deck. Mutants: 28 of 30 and 18 of 20 in control logic, with survivors
 12, 27, 93 and 105. The figures that the run wrote are committed as
 ``runs/signoff.csv`` (``--record``); the release run compares its own with
 them.
+
+s7: the release run, SIGNOFF PASS
+---------------------------------
+
+Run s7 is ``make release`` (``signoff run signoff/ribble_flp.toml -j 12
+--release``) in the same checkout, moved to commit 7429274. The three
+commits from 84b4dad to 7429274 add the record of s6 and its
+``runs/signoff.csv``, a line of the README and a corrected comment in the
+sign-off configuration; none changes an input of the layout or a setting
+of the sign-off. The flow's stages saw the same inputs and were not redone,
+so s7 judged the build of s6. It took 118 minutes and ended::
+
+    PASS  exceptions   3 of 3 items passed, 7050 s
+    PASS  constrained  26 of 26 items passed, 7051 s
+    PASS  clocks       21 of 21 items passed, 7051 s
+    PASS  sdc          30 of 30 items passed, 7053 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ribble_flp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of s6 passed again, and the record check found each of the 15
+figures equal to the one in ``runs/signoff.csv``. Its ``report.json``
+marks the run as a release. Figures of s7 read from that report:
+
+- Slack, IR drop, DRC and LVS: as in s6, with setup +29.5 ps and hold
+  +11.8 ps, and drops of 1.62% on VDD and 1.93% on VSS.
+- Mutants: 28 of 30 (93.3%, at least 85%), with one set aside, and 18 of 20
+  in control logic (90%, at least 70%).
+- Coverage: 634 of 634 lines (100%), and 259 of 261 branches (99.2%). The
+  two branches missed are the else branch at ``rtl/flp_config.sv:364`` and
+  a condition at ``rtl/flp_ring_node.sv:135``.
+- Bench: all twelve runs passed.
+
+``doc/ir_map.png``, drawn again by ``make ir_map`` from the node voltages of
+s7, is the same file, byte for byte, as the one drawn from s4.

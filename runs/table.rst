@@ -58,8 +58,9 @@ The whole sign-off runs s1 to s3 are recorded in ``signoff.rst``.
 
 Runs m1 to f7 took the RTL with several messages per slot (commit
 f363bba; m1 to g3 with an earlier steer stage) through the flow, and are
-recorded in ``several-messages.rst``. The whole sign-off runs s4 to s6 on
+recorded in ``several-messages.rst``. The whole sign-off runs s4 to s7 on
 f6 are recorded in ``signoff.rst``; s6, from a clean checkout, rebuilt f6
-with the same DEF and netlist and gave SIGNOFF PASS. Run v1 wrote and compared the
+with the same DEF and netlist and gave SIGNOFF PASS, and s7, the release
+run, passed on the same build. Run v1 wrote and compared the
 hand-off views of f6 (``views.rst``). The results of f7 stand in
 ``build/f7`` and those of f6, the same layout, in ``build/ribble_flp``.
