@@ -22,8 +22,11 @@ figures. The figures come from three sources:
   called "f6 timing check" below), which timed every mode at every corner,
 * the flow's own reports and the final DEF of f6.
 
-The whole sign-off run's verdict and figures, such as the IR drop, DRC and
-LVS, are given in the README.
+The block is signed off as release 1.0 (commit 7429274): the whole
+sign-off run s6, from a clean checkout, and the release run s7 gave SIGNOFF
+PASS on f6, with the timing figures of the f6 timing check. Their figures,
+such as the IR drop, DRC and LVS, are given in the README and in
+``runs/signoff.rst``.
 
 Outline and pins
 ----------------
