@@ -73,3 +73,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# Outline at the RTL freeze: a die of 292.464 x 226.800 um around a core of
+# 288.144 x 222.480 um, from 48% starting utilization at 1.3 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 66331
