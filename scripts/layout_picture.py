@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+from collections import Counter
 
 try:
     from matplotlib.figure import Figure
@@ -12,18 +13,28 @@ except ImportError:
     sys.exit("layout_picture: FAIL, needs matplotlib (Debian package python3-matplotlib)")
 
 UNITS = [
-    ("u_framer", "framer", "#1f77b4"),
-    ("u_match_table", "match table", "#d62728"),
-    ("u_crossbar_control", "crossbar control", "#9467bd"),
-    ("u_crossbar", "crossbar", "#ff7f0e"),
-    ("u_queue_0", "queue 0", "#2ca02c"),
-    ("u_queue_1", "queue 1", "#17becf"),
-    ("u_queue_2", "queue 2", "#8c564b"),
-    ("u_queue_3", "queue 3", "#bcbd22"),
-    ("u_bist", "memory test", "#e377c2"),
-    ("u_config", "config", "#000080"),
-    ("u_ring_node", "ring node", "#800000"),
+    ("framer", "#1f77b4", ("u_framer",)),
+    ("match table", "#d62728", ("u_match_table",)),
+    ("descriptor tables", "#f0c808",
+     ("u_descriptor_table_0", "u_descriptor_table_1", "u_descriptor_table_2", "u_descriptor_table_3")),
+    ("crossbar control", "#9467bd", ("u_crossbar_control",)),
+    ("crossbar", "#ff7f0e", ("u_crossbar",)),
+    ("queue 0", "#2ca02c", ("u_queue_0",)),
+    ("queue 1", "#17becf", ("u_queue_1",)),
+    ("queue 2", "#8c564b", ("u_queue_2",)),
+    ("queue 3", "#bcbd22", ("u_queue_3",)),
+    ("memory test", "#e377c2", ("u_bist",)),
+    ("config", "#000080", ("u_config",)),
+    ("ring node", "#800000", ("u_ring_node",)),
+    ("reset sync", "#00e000", ("u_core_reset", "u_ring_reset")),
 ]
+CLOCK = len(UNITS)
+PORTS = CLOCK + 1
+CLASSES = [(label, colour) for label, colour, _ in UNITS] + [
+    ("clock tree", "#303030"),
+    ("ports only", "#a0a0ff"),
+]
+UNIT_OF_TOP = {top: index for index, (_, _, tops) in enumerate(UNITS) for top in tops}
 OTHER_COLOUR = "#c8c8c8"
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
@@ -39,25 +50,56 @@ def fail(message):
     sys.exit(f"layout_picture: FAIL, {message}")
 
 
-def read_macro_sizes(paths):
-    """Return {master: (width, height)} in micrometres of the block macros."""
+def read_lef(paths):
+    """Return the block macro sizes in micrometres and the signal pins of every macro.
+
+    A pin maps to "in", "out", "clock" or, for INOUT and power pins, "other".
+    """
     sizes = {}
+    pins = {}
     for path in paths:
-        macro = size = None
-        with open(path) as file:
+        try:
+            file = open(path)
+        except OSError as error:
+            fail(f"cannot read LEF {path}: {error.strerror}")
+        macro = pin = None
+        with file:
             for line in file:
                 words = line.split()
-                if words[:1] == ["MACRO"]:
-                    macro, size, block = words[1], None, False
-                elif words[:1] == ["SIZE"] and macro:
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    macro, size, block, pin = words[1], None, False, None
+                    pins[macro] = {}
+                elif macro is None:
+                    continue
+                elif words[0] == "PIN" and len(words) > 1:
+                    pin, direction, use = words[1], None, None
+                elif pin and words[0] == "DIRECTION":
+                    direction = words[1]
+                elif pin and words[0] == "USE":
+                    use = words[1]
+                elif pin and words[:2] == ["END", pin]:
+                    if direction == "OUTPUT":
+                        pins[macro][pin] = "out"
+                    elif direction == "INPUT" and use not in ("POWER", "GROUND"):
+                        pins[macro][pin] = "clock" if use == "CLOCK" else "in"
+                    else:
+                        pins[macro][pin] = "other"
+                    pin = None
+                elif words[0] == "SIZE" and not pin:
                     size = (float(words[1]), float(words[3]))
-                elif words[:2] == ["CLASS", "BLOCK"] and macro:
+                elif words[:2] == ["CLASS", "BLOCK"]:
                     block = True
-                elif words[:2] == ["END", macro] and block and size:
-                    sizes[macro] = size
+                elif words[:2] == ["END", macro]:
+                    if block and size:
+                        sizes[macro] = size
+                    macro = None
     if not sizes:
         fail(f"no block macro with a SIZE in {' '.join(paths)}")
-    return sizes
+    if not any("out" in kinds.values() for kinds in pins.values()):
+        fail(f"no macro with an OUTPUT pin in {' '.join(paths)}")
+    return sizes, pins
 
 
 def statements(lines):
@@ -81,14 +123,49 @@ def location(words):
     return None
 
 
+def read_nets(file):
+    """Return [[pairs, clock]] of the NETS section, the routing skipped."""
+    nets = []
+    listing = False
+    for line in file:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "-":
+            net = [[], False]
+            nets.append(net)
+            words = words[2:]
+            listing = True
+        elif words[0] == "END":
+            return nets
+
+        # Take the (instance pin) pairs up to the first '+' or ';'
+        if listing:
+            index = 0
+            while index < len(words) and words[index] == "(":
+                if words[index + 3:index + 4] != [")"]:
+                    fail(f"cannot parse the connections of a net: {line.strip()[:120]}")
+                net[0].append((words[index + 1], words[index + 2]))
+                index += 4
+            listing = index == len(words)
+        if "USE" in words:
+            net[1] = words[words.index("USE") + 1] == "CLOCK"
+    fail("the NETS section has no END")
+
+
 def read_def(path):
-    """Stream the DEF up to the end of COMPONENTS and PINS."""
+    """Read the die, rows, components, pins and nets of a DEF."""
     units = 1000
     die = None
     rows = []
     components = []
     pins = []
-    with open(path) as file:
+    nets = []
+    try:
+        file = open(path)
+    except OSError as error:
+        fail(f"cannot read DEF {path}: {error.strerror}")
+    with file:
         for line in file:
             words = line.split()
             if not words:
@@ -101,17 +178,17 @@ def read_def(path):
                 rows.append((int(words[3]), int(words[4]), int(words[7]), int(words[11])))
             elif words[0] == "COMPONENTS":
                 for item in statements(file):
-                    if item[0] == "-" and location(item):
+                    if item[0] == "-":
                         components.append((item[1], item[2], location(item)))
             elif words[0] == "PINS":
                 for item in statements(file):
                     if item[0] == "-" and "SPECIAL" not in item and location(item):
                         pins.append((item[1], location(item)))
-            if components and pins:
-                break
-    if die is None or not rows or not components or not pins:
-        fail(f"{path} lacks DIEAREA, ROW, placed COMPONENTS or PINS")
-    return units, die, rows, components, pins
+            elif words[0] == "NETS":
+                nets = read_nets(file)
+    if die is None or not rows or not components or not pins or not nets:
+        fail(f"{path} lacks DIEAREA, ROW, COMPONENTS, PINS or NETS")
+    return units, die, rows, components, pins, nets
 
 
 def core_area(rows):
@@ -120,6 +197,106 @@ def core_area(rows):
     pitch = min((b - a for a, b in zip(heights, heights[1:])), default=0)
     return (min(x for x, _, _, _ in rows), heights[0],
             max(x + count * step for x, _, count, step in rows), heights[-1] + pitch)
+
+
+def build_graph(components, nets, lef_pins):
+    """Give every net its driving cells, reading cells and a port flag."""
+    index = {name: cell for cell, (name, _, _) in enumerate(components)}
+    outputs = [[] for _ in components]
+    inputs = [[] for _ in components]
+    drivers, sinks, ports = [], [], []
+    for pairs, clock in nets:
+        net = len(drivers)
+        driving, reading, port = [], [], False
+        for instance, pin in pairs:
+            if instance == "PIN":
+                port = True
+                continue
+            if instance == "*":
+                continue
+            cell = index.get(instance)
+            if cell is None:
+                fail(f"net pin ({instance} {pin}) names no component")
+            master = components[cell][1]
+            if master not in lef_pins:
+                fail(f"master {master} of {instance} is in none of the LEF files")
+            kind = lef_pins[master].get(pin.replace("\\", ""))
+            if kind is None:
+                fail(f"pin {pin} of {instance} is not in the LEF of {master}")
+            if kind == "out":
+                driving.append(cell)
+                outputs[cell].append(net)
+            elif kind != "other":
+                reading.append((cell, clock or kind == "clock"))
+                inputs[cell].append(net)
+        drivers.append(driving)
+        sinks.append(reading)
+        ports.append(port)
+    return outputs, inputs, drivers, sinks, ports
+
+
+def choose(votes):
+    """Most votes wins, a tie goes to the class listed first."""
+    return max(votes, key=lambda unit: (votes[unit], -unit))
+
+
+def label_cells(label, outputs, inputs, drivers, sinks, ports):
+    """Give the unnamed cells a class, return how each one got it."""
+    how = ["named" if unit is not None else None for unit in label]
+
+    # Walk back from the named cells one logic level at a time. A cell takes
+    # the class that most of its loads on the nearest level hold, so logic
+    # shared by several units goes to the unit it is closest to in the
+    # netlist. A clock pin, or any pin on a net the DEF marks USE CLOCK,
+    # counts for the clock tree.
+    frontier = [cell for cell, unit in enumerate(label) if unit is not None]
+    levels = 0
+    while frontier:
+        candidates = {driver for cell in frontier for net in inputs[cell]
+                      for driver in drivers[net] if label[driver] is None}
+        found = {}
+        for cell in candidates:
+            votes = Counter()
+            for net in outputs[cell]:
+                for sink, clock in sinks[net]:
+                    if clock:
+                        votes[CLOCK] += 1
+                    elif label[sink] is not None:
+                        votes[label[sink]] += 1
+            found[cell] = choose(votes)
+        for cell, unit in found.items():
+            label[cell], how[cell] = unit, "fan-out"
+        frontier = list(found)
+        levels += bool(found)
+    print(f"layout_picture: fan-out walk gave {how.count('fan-out')} cells a class in {levels} levels")
+
+    # Walk forward the same way for cells that reach no named load
+    frontier = [cell for cell, unit in enumerate(label) if unit is not None]
+    levels = 0
+    while frontier:
+        candidates = {sink for cell in frontier for net in outputs[cell]
+                      for sink, _ in sinks[net] if label[sink] is None}
+        found = {}
+        for cell in candidates:
+            votes = Counter(label[driver] for net in inputs[cell] for driver in drivers[net]
+                            if label[driver] is not None)
+            found[cell] = choose(votes)
+        for cell, unit in found.items():
+            label[cell], how[cell] = unit, "fan-in"
+        frontier = list(found)
+        levels += bool(found)
+    print(f"layout_picture: fan-in walk gave {how.count('fan-in')} cells a class in {levels} levels")
+
+    # Mark what is left and still tied to a port
+    frontier = {cell for net, port in enumerate(ports) if port
+                for cell in drivers[net] + [sink for sink, _ in sinks[net]] if label[cell] is None}
+    while frontier:
+        for cell in frontier:
+            label[cell], how[cell] = PORTS, "ports"
+        frontier = {other for cell in frontier for net in inputs[cell] + outputs[cell]
+                    for other in drivers[net] + [sink for sink, _ in sinks[net]]
+                    if label[other] is None}
+    return how
 
 
 def macro_label(name):
@@ -140,50 +317,68 @@ def pin_group(name):
 def main():
     parser = argparse.ArgumentParser(description="Draw the placed cells, macros and pins of a DEF")
     parser.add_argument("def_file", help="placed or routed DEF")
-    parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the macros")
+    parser.add_argument("--lef", nargs="+", required=True,
+                        help="LEF files of the standard cells and macros")
     parser.add_argument("--out", required=True, help="PNG to write")
     args = parser.parse_args()
 
     # Read the layout
-    sizes = read_macro_sizes(args.lef)
-    units, die, rows, components, pins = read_def(args.def_file)
-    print(f"layout_picture: {len(components)} components, {len(pins)} pins in {args.def_file}")
+    sizes, lef_pins = read_lef(args.lef)
+    units, die, rows, components, pins, nets = read_def(args.def_file)
+    print(f"layout_picture: {len(components)} components, {len(pins)} pins, {len(nets)} nets "
+          f"in {args.def_file}")
     scale = 1.0 / units
     x0, y0, x1, y1 = (value * scale for value in die)
 
-    # Sort the cells by unit
-    points = {prefix: ([], []) for prefix, _, _ in UNITS}
-    points["other"] = ([], [])
+    # Name the units of the cells that kept a unit in their name
+    label = []
+    for name, master, _ in components:
+        top = name.split(".")[0].split("/")[0]
+        label.append(None if PHYSICAL_ONLY.match(master) else UNIT_OF_TOP.get(top))
+
+    # Walk the nets to the other cells
+    how = label_cells(label, *build_graph(components, nets, lef_pins))
+
+    # Sort the placed cells by class
+    points = [([], []) for _ in CLASSES + [None]]
+    counts = [Counter() for _ in CLASSES + [None]]
     macros = []
-    for name, master, (x, y) in components:
+    for (name, master, place), unit, source in zip(components, label, how):
+        if place is None:
+            continue
+        x, y = place
         if master in sizes:
             macros.append((name, x * scale, y * scale) + sizes[master])
             continue
         if PHYSICAL_ONLY.match(master):
             continue
-        top = name.split(".")[0].split("/")[0]
-        group = points[top] if top in points else points["other"]
-        group[0].append(x * scale)
-        group[1].append(y * scale)
+        group = len(CLASSES) if unit is None else unit
+        points[group][0].append(x * scale)
+        points[group][1].append(y * scale)
+        counts[group][source] += 1
     if not macros:
         fail(f"no component of {args.def_file} has a master from {' '.join(args.lef)}")
+    walked = sum(counts[unit]["fan-out"] + counts[unit]["fan-in"] for unit in range(len(UNITS)))
+    if walked == 0:
+        fail(f"the walk over the nets of {args.def_file} gave no cell a unit")
 
-    # Set up a 900 x 720 pixel figure, the legend below the die
-    figure = Figure(figsize=(9, 7.2), dpi=100)
-    axes = figure.add_axes((0.0, 0.15, 1.0, 0.85))
+    # Set up a 900 x 750 pixel figure, the legend below the die
+    figure = Figure(figsize=(9, 7.5), dpi=100)
+    axes = figure.add_axes((0.0, 0.19, 1.0, 0.81))
     axes.set_aspect("equal")
     axes.axis("off")
 
-    # Draw the cells, the unnamed ones below the units
-    for prefix, label, colour in UNITS:
-        count = len(points[prefix][0])
-        axes.scatter(*points[prefix], s=0.6, marker="s", linewidths=0, color=colour, zorder=2,
-                     label=f"{label} ({count})", rasterized=True)
-        print(f"layout_picture: {prefix} {count} cells")
-    count = len(points["other"][0])
-    axes.scatter(*points["other"], s=0.6, marker="s", linewidths=0, color=OTHER_COLOUR,
-                 zorder=1, label=f"no unit in name ({count})", rasterized=True)
-    print(f"layout_picture: other {count} cells")
+    # Draw the cells, the clock tree above and the cells without a class below
+    for group, (label_text, colour) in enumerate(CLASSES + [("no unit found", OTHER_COLOUR)]):
+        count = len(points[group][0])
+        axes.scatter(*points[group], s=0.6, marker="s", linewidths=0, color=colour,
+                     zorder=2.5 if group == CLOCK else 1 if group == len(CLASSES) else 2,
+                     label=f"{label_text} ({count})", rasterized=True)
+        if group < len(UNITS):
+            print(f"layout_picture: {label_text}: {count} cells, {counts[group]['named']} named, "
+                  f"{counts[group]['fan-out']} by fan-out, {counts[group]['fan-in']} by fan-in")
+        else:
+            print(f"layout_picture: {label_text}: {count} cells")
 
     # Draw the die, core and macros
     axes.add_patch(Rectangle((x0, y0), x1 - x0, y1 - y0, fill=False, linewidth=1.2))
