@@ -231,6 +231,7 @@ ci:
 ci_function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 \
 	  --out build/signoff/ci_function
+	$(MAKE) check_collisions test_check_collisions
 
 ci_layout: $(PLACE_STAMP)
 	$(MAKE) check_floorplan test_checks test_views check_equivalence_place

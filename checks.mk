@@ -16,7 +16,7 @@ CHECK_SPEF ?= $(EXTRACTED_SPEF)
 .PHONY: checks test_checks_final check_equivalence check_equivalence_place test_checks_equivalence \
   check_cells test_checks_cells check_scan_shift test_checks_scan_shift check_reset_x \
   check_reset_x_rtl test_checks_reset_x check_bist test_checks_bist check_clock test_checks_clock \
-  check_power test_checks_power
+  check_power test_checks_power check_collisions test_check_collisions
 
 # Every check of the final netlist and database, one at a time
 checks: check_equivalence check_scan_shift check_reset_x_rtl check_reset_x check_cells check_clock \
@@ -137,6 +137,45 @@ check_reset_x: $(KIT_MODEL_DIR)/stamp | $(CHECK_LOG_DIR)
 test_checks_reset_x: | $(CHECK_LOG_DIR)
 	@! $(call reset_check,tests/cases/reset_x_bad.sv,tests/cases/reset_x_bad.sv,ribble_flp,reset_x_bad)
 	grep -q "reset: q2_valid is x" $(CHECK_LOG_DIR)/reset_reset_x_bad.log
+
+# Ring accesses that meet error counts and drops in the configuration unit,
+# in its own testbench on the RTL
+COLLISIONS_DIR = $(BUILD_DIR)/checks/collisions
+COLLISIONS_MODELS = sim/ICGx1_ASAP7_75t_R.sv rtl/flp_sync.sv rtl/flp_clock_gate.sv
+COLLISIONS_BENCH = tb/flp_config_collisions_tb.sv
+collisions_check = $(PYTHON_EXE) scripts/check_collisions.py \
+  --sources $(COLLISIONS_MODELS) $(1) $(COLLISIONS_BENCH) --top flp_config_collisions_tb \
+  --work $(COLLISIONS_DIR)/$(2) --sim-command '$(SIM_RUN)' 2>&1 | tee $(COLLISIONS_DIR)/collisions_$(2).log
+
+# CI may run the test and its own test side by side, so each takes two
+# threads
+check_collisions test_check_collisions: CHECK_THREADS = 2
+
+$(COLLISIONS_DIR):
+	mkdir -p $$(readlink -m $(COLLISIONS_DIR))
+
+check_collisions: | $(COLLISIONS_DIR)
+	@$(call collisions_check,rtl/flp_config.sv,rtl)
+
+# See the test fail on copies of the unit in which a clear wins over a drop
+# of its own cycle, and in which a counter clear loses its cycle's errors
+COLLISIONS_FLAG_PATCH = s/(overflow_flags & ~overflow_clear) | overflow;/(overflow_flags | overflow) \& ~overflow_clear;/
+COLLISIONS_COUNTER_PATCH = s/(clear ? 17'd0 : {1'b0, count}) +/clear ? 17'd0 : {1'b0, count} +/
+
+test_check_collisions: | $(COLLISIONS_DIR)
+	mkdir -p $$(readlink -m $(COLLISIONS_DIR)/broken_flag) $$(readlink -m $(COLLISIONS_DIR)/broken_counter)
+	sed "$(COLLISIONS_FLAG_PATCH)" rtl/flp_config.sv > $(COLLISIONS_DIR)/broken_flag/flp_config.sv
+	! cmp -s rtl/flp_config.sv $(COLLISIONS_DIR)/broken_flag/flp_config.sv
+	sed "$(COLLISIONS_COUNTER_PATCH)" rtl/flp_config.sv > $(COLLISIONS_DIR)/broken_counter/flp_config.sv
+	! cmp -s rtl/flp_config.sv $(COLLISIONS_DIR)/broken_counter/flp_config.sv
+	@! $(call collisions_check,$(COLLISIONS_DIR)/broken_flag/flp_config.sv,broken_flag)
+	grep -q "^COLLISIONS FAIL [0-9]* mismatches" $(COLLISIONS_DIR)/broken_flag/simulation.log
+	grep -q "MISMATCH STATUS write of 1 to queue 1, queue 1 drops, event in the execute cycle" \
+	  $(COLLISIONS_DIR)/broken_flag/simulation.log
+	@! $(call collisions_check,$(COLLISIONS_DIR)/broken_counter/flp_config.sv,broken_counter)
+	grep -q "^COLLISIONS FAIL [0-9]* mismatches" $(COLLISIONS_DIR)/broken_counter/simulation.log
+	grep -q "MISMATCH DESC_ERRORS write, 3 descriptor errors, event in the execute cycle" \
+	  $(COLLISIONS_DIR)/broken_counter/simulation.log
 
 # The testbench's memory test on a netlist, from a random start
 BENCH_SOURCES = model/flp_model_pkg.sv tb/ribble_flp_tb.sv

@@ -52,6 +52,10 @@ bump_sources              the IR-drop sources in                   ``final.def``
 views                     the abstract, the pin order and the      final layout and
                           stand-alone SDC files pass their checks  netlist
                           before they take their names
+check_collisions          a ring access that meets an error count  RTL of ``flp_config``
+                          or a drop in its execute cycle gives
+                          the outcome of the interface's
+                          Collisions table
 ========================= ======================================== ========================
 
 Where they run
@@ -60,8 +64,9 @@ Where they run
 CI (``make ci``) runs the sign-off command's lock, design, bench, mutants
 and coverage checks and the early sign-off on the placed DEF. Beside them it
 runs ``check_floorplan``, ``test_checks`` and ``check_equivalence_place`` on
-the flow through placement. No check of the final netlist or layout runs in
-CI, because CI builds no final layout.
+the flow through placement, and ``check_collisions`` and
+``test_check_collisions`` after the sign-off command's checks. No check of
+the final netlist or layout runs in CI, because CI builds no final layout.
 
 ``make checks`` runs, one at a time, ``check_equivalence``,
 ``check_scan_shift``, ``check_reset_x_rtl``, ``check_reset_x``,
@@ -198,6 +203,30 @@ RTL, from a random start state of the netlist, as the sign-off gate-level
 runs do. It passes when the bench's last line is ``BENCH PASS`` with no error
 line.
 
+Collisions
+~~~~~~~~~~
+
+The unit testbench ``tb/flp_config_collisions_tb.sv`` drives ``flp_config``
+alone, as the ring node does, with a request word and a toggle. The toggle
+changes at a falling edge of the core clock, so the request executes in the
+fourth cycle after it. For each case the testbench resets the unit, brings
+the register to a small value, and places one event (a framing or match
+error, two or three descriptor errors, or a drop) in one cycle from 3 cycles
+before to 3 cycles after the execute cycle. It compares the read answer, the
+register just after the execute edge and the value read back at the end
+with what the Collisions table gives for that offset. A probe of the unit's
+``executing`` signal and decode must find the event in the execute cycle at
+exactly one offset of each case. The counts stay far below the 16-bit limit,
+and the probe fails the run if a counter saturates.
+
+The cases are writes to DESC_ERRORS, FRAME_ERRORS and MATCH_ERRORS, a
+STATUS write of 1 to a queue's flag while that queue drops, a STATUS write
+that clears one queue's flag while another drops, and reads of STATUS,
+DESC_ERRORS and FRAME_ERRORS. The testbench ends with ``COLLISIONS PASS`` or
+``COLLISIONS FAIL`` and the number of mismatches, and it also compiles and
+runs in Verilator (``verilator --binary --timing``). Its work files and logs
+go to ``build/ribble_flp/checks/collisions``.
+
 Bump sources
 ~~~~~~~~~~~~
 
@@ -290,7 +319,8 @@ sources).
 Tests of the checks
 -------------------
 
-Each check is seen to fail on a bad input kept in ``tests/cases``:
+Each check is seen to fail on a bad input, kept in ``tests/cases`` or, for
+the collision test, made in the build folder:
 
 ========================= ==================================================
 Target                    Bad input
@@ -315,6 +345,11 @@ test_checks_power         ``power_bad/``, reports whose idle and quarter-load
                           quarter load within its limit
 test_checks_bist          ``bist_bad_plusargs.txt``, a stuck bit in one queue
                           bank that the run does not expect
+test_check_collisions     two copies of ``rtl/flp_config.sv`` that
+                          ``sed`` patches in the build folder, one whose
+                          STATUS clear wins over a drop in the same cycle
+                          and one whose counter clear loses the errors of
+                          its cycle
 test_check_floorplan      ``check_floorplan_bad_settings.tcl``, settings with
                           the queues of the north row swapped
 test_count_cells          ``count_cells_bad.v``, a netlist that breaks the

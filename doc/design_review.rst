@@ -316,8 +316,10 @@ none of them changes the design.
        the cycle's errors are counted after the clear, a write of 1 and a
        drop of the same queue leave the flag set, and a read returns the
        value before the cycle's events.
-     - none, no run aims a ring write at such a cycle
-     - not covered
+     - unit testbench ``tb/flp_config_collisions_tb.sv``, run by
+       ``make check_collisions`` in CI
+     - pass on the frozen RTL of commit f363bba, ``COLLISIONS PASS`` over 63 sweep
+       points
    * - B6
      - A descriptor access waited for a cycle in which its table serves no
        beat, while the span and error rules called a descriptor read only
