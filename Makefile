@@ -222,8 +222,8 @@ ir_map:
 # Continuous integration, in about 20 minutes: the sign-off's checks of the
 # sources beside the flow through placement. Once placement is done, the
 # floorplan check, the checks' own tests and equivalence of the placed
-# netlist run beside the early sign-off on the placed DEF, whose nine timing
-# runs take most of the time.
+# netlist run beside the early sign-off on the placed DEF, whose twelve
+# timing runs (four modes at three corners) take most of the time.
 .PHONY: ci ci_function ci_layout ci_early
 ci:
 	$(MAKE) -j 3 ci_function ci_layout ci_early
@@ -237,7 +237,7 @@ ci_layout: $(PLACE_STAMP)
 	$(MAKE) check_floorplan test_checks test_views check_equivalence_place
 
 ci_early: $(PLACE_STAMP)
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/4_place.def -j 9 \
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/4_place.def -j 12 \
 	  --out build/signoff/ci_early
 
 # Floorplan and scan targets of the placed design

@@ -5,7 +5,7 @@ VIEW_LOG_DIR = $(VIEWS_DIR)/logs
 VIEW_WORK_DIR = $(VIEWS_DIR)/work
 VIEW_THREADS := 4
 VIEW_CORNERS := ss tt ff
-VIEW_MODES := func shift bist
+VIEW_MODES := func shift bist capture
 VIEW_TIMING_MODE := func
 
 # Liberty of each corner, with the SRAMs' one view at all of them

@@ -79,10 +79,10 @@ Clocks
 synchronizer. Its pin is at the southwest corner, next to the PHY, and you
 drive it from the module's 1.0 GHz clock. ``ring_clk`` is the 100 MHz
 register ring clock, asynchronous to ``core_clk``, and enters at the
-northwest end of the north edge. In scan shift the tester drives
-``core_clk`` at 100 MHz, and the test clock mux, which ``test_mode``
+northwest end of the north edge. In scan shift and capture the tester
+drives ``core_clk`` at 100 MHz, and the test clock mux, which ``test_mode``
 switches, moves the ring node from ``ring_clk`` onto ``core_clk``.
-``ring_clk`` may keep running while you shift.
+``ring_clk`` may keep running while you shift and capture.
 
 Each clock has its own tree. The specification limits insertion delay to
 350 ps and skew to 80 ps at the slow corner, and you balance the
@@ -93,7 +93,8 @@ routed layout.
 =================== =========================== ===========================
 Figure              ``core_clk``                ``ring_clk``
 =================== =========================== ===========================
-period              1.0 ns, 10 ns in shift      10 ns
+period              1.0 ns, 10 ns in shift and  10 ns
+                    capture
 arrivals (own       249.1 to 303.3 ps at        147.7 to 163.5 ps at
 checks on f6)       29,683 pins                 198 pins
 mean arrival (own   292.0 ps                    161.3 ps
@@ -138,13 +139,13 @@ core   500 ps   470 ps      ``bist_start`` (in), ``bist_done``,
 core   500 ps   470 ps      ``scan_in`` (in), ``scan_out`` (out), in func
                             and bist
 core   4 ns     5.97 ns     ``scan_in`` (in), ``scan_out`` (out), in shift
-                            at 10 ns
+                            and capture at 10 ns
 ring   4.5 ns   5.47 ns     ``ring_in_*`` (in), ``ring_out_*`` (out)
 ====== ======== =========== =============================================
 
-In shift every port is timed on ``core_clk`` at 10 ns, the ring ports
-included, with its functional budget. The scan ends leave 40% of the shift
-period to your scan wiring. The resets are asynchronous and bounded to
+In shift and capture every port is timed on ``core_clk`` at 10 ns, the ring
+ports included, with its functional budget. The scan ends leave 40% of the
+tester's period to your scan wiring. The resets are asynchronous and bounded to
 1,000 ps from the pin to their synchronizers without a hold check.
 ``test_mode``, ``scan_en`` and ``bist_mode`` are held at constants in each
 mode and must be steady while the block runs at 1 GHz.
@@ -303,13 +304,41 @@ Mode    ``test_mode`` ``scan_en`` ``bist_mode`` Clocks
 func    0             0           0             core 1.0 ns, ring 10 ns
 shift   1             1           0             core 10 ns for every flop,
                                                 ring free
+capture 1             0           0             one edge of core at 10 ns
+                                                for every flop, ring free
 bist    0             0           1             core 1.0 ns, ring 10 ns
 ======= ============= =========== ============= ============================
 
-Hold ``core_rst_n`` and ``ring_rst_n`` high while you shift, because the
-asynchronous stages of the reset synchronizers are not on the chains. A
-scan capture cycle needs ``test_mode`` high with ``scan_en`` low, and no
-sign-off mode times it (see Limitations and open items).
+Hold ``core_rst_n`` and ``ring_rst_n`` high while you shift and capture,
+because the asynchronous stages of the reset synchronizers are not on the
+chains. For the capture cycle you lower ``scan_en`` with ``test_mode``
+still high and give one edge of ``core_clk`` at the shift clock's 100 MHz,
+so every flop on the chains, those of the ring node included, takes its
+functional input. The ``capture`` mode times that cycle for stuck-at
+patterns. Because the ring node is on ``core_clk`` there, the ring crossing
+is timed in full within one clock, hold included. Lower ``scan_en`` at least
+one shift period before the capture edge and raise it again after it, since
+the modes time ``scan_en`` only as a constant.
+
+A capture at 1 GHz, for transition-delay patterns, is not timed by any
+mode. If your pattern generation launches and captures at speed, it must
+mask (treat as unknown at the capture edge) every flop whose paths are not
+1 ns paths in functional use:
+
+- the flops of the ring node and of its reset synchronizer, which run on
+  the 100 MHz ring clock in functional use,
+- the core flops that take the request toggle and request word from the
+  ring node (the request synchronizer and captured request fields of the
+  configuration unit), and the ring node flops that take the answer toggle,
+  the answer word and the core's reset state, whose paths are bounded only
+  as crossings in func and bist,
+- the ring ports and the scan ends, whose budgets are 4.5 ns and 4 ns, so
+  they are neither changed nor strobed between the two edges.
+
+The paths through the SRAM macros rest on their typical-only timing and
+would need their own check at speed. Timing an at-speed capture would take
+a fifth mode at 1 ns with these exceptions, which this release does not
+have.
 
 Scan chains
 ~~~~~~~~~~~
@@ -389,7 +418,7 @@ pin order   ``views/ribble_flp.pins.csv``                    chip pin assignment
 SPEF        ``views/ribble_flp.ss.spef``, ``.tt.spef``,      flat chip timing with
             ``.ff.spef``                                     the final netlist
 SDC         ``views/ribble_flp.func.sdc``, ``.shift.sdc``,   one for each mode
-            ``.bist.sdc``
+            ``.capture.sdc``, ``.bist.sdc``
 Liberty     ``views/ribble_flp.ss.lib``, ``.tt.lib``,        timing model for chip
             ``.ff.lib``                                      timing, func mode
 power       ``build/checks/power/final``                     idle, quarter and
@@ -445,9 +474,8 @@ These stand for f6.
   framing or match error, or for an overflow) is lost until the next core
   reset, after which the link restores every queue's credits. The block
   keeps no count of lost credits.
-- Scan capture is not timed. No sign-off mode has ``test_mode`` high with
-  ``scan_en`` low, so the capture cycle of every scan pattern has no timing
-  check at any corner.
+- A scan capture at 1 GHz is not timed (see Test). The capture mode times
+  the stuck-at capture at 100 MHz.
 
 These were not checked on f6:
 

@@ -28,7 +28,7 @@ All ports but the ring ports are synchronous to the rising edge of
 =================== ===== ====== ==========================================
 Port                Dir   Width  Function
 =================== ===== ====== ==========================================
-``core_clk``        in    1      core clock, 1.0 GHz (100 MHz in scan shift)
+``core_clk``        in    1      core clock, 1.0 GHz (100 MHz in scan shift and capture)
 ``core_rst_n``      in    1      core reset, active low, asynchronous
 ``beat_valid``      in    1      a beat is present
 ``beat_first``      in    1      the beat is the first of a flit
@@ -462,6 +462,7 @@ Mode    Inputs                                        Clocks
 ======= ============================================= =========================
 func    ``test_mode``, ``scan_en``, ``bist_mode`` low core 1.0 ns, ring 10 ns
 shift   ``test_mode`` and ``scan_en`` high            core 10 ns, for every flop
+capture ``test_mode`` high, the other two low         core 10 ns, for every flop
 bist    ``bist_mode`` high, the other two low         core 1.0 ns, ring 10 ns
 ======= ============================================= =========================
 

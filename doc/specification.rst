@@ -347,6 +347,7 @@ Clocks, resets and modes
 Clock        Period                       Reaches
 ============ ============================ ====================================
 ``core_clk`` 1.0 ns, 10 ns in scan shift  every flop but the ring node's
+             and capture
 ``ring_clk`` 10 ns, asynchronous          the ring node, replaced by
                                           ``core_clk`` through a clock mux
                                           while ``test_mode`` is high
@@ -388,7 +389,7 @@ as a no-op. The core acknowledges the toggle change that the reset itself may
 cause and performs no access. An access that the core has already taken
 completes there, and its answer is discarded. Parsing goes on through a ring
 reset. The resulting behaviour at the ports and the timing modes (``func``,
-``shift`` and ``bist``) are given in the interface.
+``shift``, ``capture`` and ``bist``) are given in the interface.
 
 Register ring node
 ------------------
@@ -427,6 +428,20 @@ gives 29,868 (run f6), so 29,861 are on the chains, 1,866 or 1,867 a chain,
 and the placed database of f6 has chain 0 at 1,867. The longest chain takes
 18.7 us to load at the 100 MHz shift clock. The flops of the ring clock
 domain end the last chain behind a lockup latch.
+
+After each load the tester lowers ``scan_en`` for one capture edge of
+``core_clk``, with ``test_mode`` still high, ``bist_mode`` low and both resets
+held high, so that every flop on the chains, the ring node's included, takes
+its functional input. The patterns test for stuck-at faults, which only need
+every path to settle within the tester's cycle, so the capture edge comes at
+the 100 MHz of the shift clock. This cycle is the ``capture`` mode. In it the
+ring node runs on ``core_clk`` through the test clock mux, so the toggles and
+words that cross between the ring node and the core in functional use become
+paths within one clock. They are timed in full there, hold included, and not
+bounded as in func. With 10 ns to settle, setup has a wide margin. Hold at
+the fast corner is the risk, because the ring node's clock passes the mux and
+a branch of the tree of its own. A capture at 1 GHz is not timed (see the
+integration notes).
 
 Clock gates (ICG cells, with their test enable on ``scan_en``) sit on every
 pipeline stage, every record, every table entry and the read-ahead buffers.
@@ -739,7 +754,8 @@ Constraints
 
 The timing constraints lie in ``constraints/``, one file for each sign-off
 mode (``ribble_flp.func.sdc``, ``ribble_flp.shift.sdc``,
-``ribble_flp.bist.sdc``) and one for the flow (``ribble_flp.flow.sdc``).
+``ribble_flp.capture.sdc``, ``ribble_flp.bist.sdc``) and one for the flow
+(``ribble_flp.flow.sdc``).
 Each mode file creates its clocks and sources the common files for the clock
 margins, the test clock mux, the ports and the ring crossing. All values are
 in ps and fF, the units of the kit's Liberty.
@@ -764,15 +780,17 @@ Ports                               Clock    Budget       Left inside
 ``ring_out_*``                      ring     4.5 ns out   5.47 ns
 ``scan_in``, ``scan_out`` (func,    core     500 ps       470 ps
 bist)
-``scan_in``, ``scan_out`` (shift)   core     4 ns         5.97 ns of 10 ns
+``scan_in``, ``scan_out`` (shift,   core     4 ns         5.97 ns of 10 ns
+capture)
 =================================== ======== ============ ================
 
 Every minimum delay is 0, so that each port keeps a hold check against the
 same edge. The memory test pins come from and go to the chiplet's test
-controller on ``core_clk``, so they get the queue ports' budget. In shift
-mode every port is timed on ``core_clk`` at 10 ns, the ring ports included,
-with the budgets of the functional mode. The scan ends get 4 ns there, which
-leaves 40% of the shift period to the chiplet's scan wiring.
+controller on ``core_clk``, so they get the queue ports' budget. In the shift
+and capture modes every port is timed on ``core_clk`` at 10 ns, the ring
+ports included, with the budgets of the functional mode. The scan ends get
+4 ns there, which leaves 40% of the tester's period to the chiplet's scan
+wiring.
 
 Drivers and loads
 ~~~~~~~~~~~~~~~~~
@@ -803,11 +821,11 @@ by case analysis. The ring node's clock comes from a mux that
 ``test_mode`` switches. Synthesis builds it with a consensus term of both
 clocks, so case analysis alone lets both clocks reach the ring node. Each
 mode therefore disables the mux inputs of the clock that it deselects:
-``core_clk`` in func and bist, ``ring_clk`` in shift. The mux is found from
+``core_clk`` in func and bist, ``ring_clk`` in shift and capture. The mux is found from
 the clock pin of the ring reset synchronizer, through the tree's buffers, so
 that no name given by synthesis appears in the constraints. ``ring_clk`` is
-also a clock in shift mode, because it may keep running while the tester
-shifts.
+also a clock in the shift and capture modes, because it may keep running
+while the tester shifts and captures.
 
 Exceptions
 ~~~~~~~~~~
@@ -835,8 +853,10 @@ ring domain's last flop to ``scan_out``      1,000 ps  the port carries nothing 
 ============================================ ========= ==================================
 
 The bounds keep the skew between the toggle and its word well inside the two
-synchronizer cycles that separate them. No mode has a false or multicycle
-path inside one clock.
+synchronizer cycles that separate them. Only func and bist have the ring
+crossing's bounds. In shift and capture the ring node is on ``core_clk``, and
+its paths to and from the core are timed in full. No mode has a false or
+multicycle path inside one clock.
 
 Flow and sign-off
 -----------------

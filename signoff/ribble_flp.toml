@@ -29,6 +29,18 @@ sdc = ["constraints/ribble_flp.shift.sdc"]
 name = "bist"
 sdc = ["constraints/ribble_flp.bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/ribble_flp.capture.sdc"]
+
+# Scan capture at the tester's 100 MHz, the clock of the shift, with the
+# margins of the other modes
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 # Drivers and loads at every port
 [[timing.port]]
 name = "*"
@@ -91,6 +103,40 @@ name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 4.5]
 
+# Ports in the capture cycle. The tester drives and strobes every port at
+# the shift clock's rate, so they keep the budgets of shift, counted at the
+# 10 ns capture period.
+[[timing.port]]
+name = "scan_in*"
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["capture"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "beat_*"
+modes = ["capture"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "q*"
+modes = ["capture"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["capture"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["capture"]
+output_ns = [0.0, 4.5]
+
 # SRAM macros with the project's own models
 [[macro]]
 name = "fakeram7_128x64"
@@ -110,8 +156,8 @@ reason = "outside pins, asserted asynchronously and released through flp_reset_s
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "the tester holds both resets high while it shifts; the asynchronous synchronizer stages have no scan flop in the kit and stay off the chains"
+modes = ["shift", "capture"]
+reason = "the tester holds both resets high while it shifts and captures; the asynchronous synchronizer stages have no scan flop in the kit and stay off the chains"
 
 # Register ring handshake
 [[crossing]]
