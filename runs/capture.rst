@@ -12,7 +12,7 @@ tree of its own.
 Run ct1
 -------
 
-Run ct1 timed layout f6, rebuilt from commit abd9955 to the same final
+Run ct1 timed layout f6, rebuilt from commit 08732b8 to the same final
 database (its func, shift and bist figures equal those of s6), with the
 capture mode of commit 449fe10 added to the sign-off configuration::
 

@@ -65,6 +65,6 @@ run, passed on the same build. Run v1 wrote and compared the
 hand-off views of f6 (``views.rst``). The results of f7 stand in
 ``build/f7`` and those of f6, the same layout, in ``build/ribble_flp``.
 
-On 2026-12-21 layout f6 was rebuilt from commit abd9955 to the same final
+On 2026-12-21 layout f6 was rebuilt from commit 08732b8 to the same final
 database, and run ct1 timed it with the new capture mode beside the other
 three (``capture.rst``). It met every limit, so no layout run followed.
