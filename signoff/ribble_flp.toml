@@ -159,38 +159,41 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "the tester holds both resets high while it shifts and captures; the asynchronous synchronizer stages have no scan flop in the kit and stay off the chains"
 
-# Register ring handshake
+# Register ring handshake. In capture the test clock mux puts the ring node
+# on core_clk, and the capture mode times these paths in full within that
+# clock, but the mux leaves both clocks on the ring node's clock pins, so
+# the crossing search sees the same crossings as in func.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.request_toggle*"]
 to = ["u_config.u_request_sync.stage1*"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "capture"]
 reason = "request toggle from the ring node, taken by flp_sync in u_config"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.answer_toggle*"]
 to = ["u_ring_node.u_answer_sync.stage1*"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "capture"]
 reason = "answer toggle from the core, taken by flp_sync in u_ring_node"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset.stage4*"]
 to = ["u_ring_node.u_core_reset_sync.stage1*"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "capture"]
 reason = "the core's synchronous reset, taken by flp_sync in u_ring_node, which clears the request toggle while the core is in reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.stored_*", "u_ring_node.retracted*"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "capture"]
 reason = "request word, held from the toggle's change until the answer; u_config captures it through a clock gate that its synchronized request toggle opens"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.answer_word*"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "capture"]
 reason = "answer word, loaded with the answer toggle and held until the next access; u_ring_node takes it only once its synchronized answer toggle has changed"
 
 # Lockup latch on the last chain
