@@ -296,3 +296,35 @@ marks the run as a release. Figures of s7 read from that report:
 
 ``doc/ir_map.png``, drawn again by ``make ir_map`` from the node voltages of
 s7, is the same file, byte for byte, as the one drawn from s4.
+
+s8: the capture mode's crossings had no entry, stopped
+------------------------------------------------------
+
+Run s8 was ``make signoff`` in a clean checkout of commit 449fe10, the first
+with the capture mode, with ``build/`` a link to an empty folder. The flow
+rebuilt f6 to the same final DEF and netlist (MD5 ``f056c986...`` and
+``48d53a5a...``), every view was written and checked, the capture SDC
+included, and every project check passed. After 27 minutes of the sign-off
+run, 12 checks had passed and one had failed::
+
+    PASS  mutants      2 of 2 items passed, 683 s
+    FAIL  crossings    12 of 13 items passed, 740 s
+            fail unlisted/capture: 251 crossings with no [[crossing]] entry: u_config.answer_toggle (core_clk)
+            to u_ring_node.u_answer_sync.stage1 (core_clk+ring_clk), ...
+    PASS  equiv        6 of 6 items passed, 1067 s
+    PASS  rtl          6 of 6 items passed, 1460 s
+    PASS  gatesim      24 of 24 items passed, 1630 s
+
+The crossing search takes each register's clocks from the netlist with the
+mode's case analysis. The test clock mux keeps a consensus term of both
+clocks, so the ring node's registers carry both ``core_clk`` and
+``ring_clk`` in capture too, and the search found the ring handshake of
+func: the request and answer toggles, the core's reset state and the two
+held words. The entries for them named only func and bist. In shift the
+search does not look, since that mode only shifts the chains.
+
+The run could no longer pass, so it was stopped. Commit 6c79173 names
+capture in the five handshake entries. Alone on the same layout, ``signoff
+run --only crossings`` then passed with 13 of 13 items in 351 s. The
+capture mode times these paths in full within ``core_clk`` (run ct1,
+``capture.rst``), which is stricter than the bounds of func.
