@@ -4,13 +4,13 @@ ribble_flp,bench_latency_cycles,8
 ribble_flp,cell_area_um2,21539.6
 ribble_flp,core_area_um2,64106.3
 ribble_flp,die_area_um2,66330.8
-ribble_flp,excepted_endpoints,524
-ribble_flp,exceptions,20
+ribble_flp,excepted_endpoints,532
+ribble_flp,exceptions,23
 ribble_flp,hold_slack_ns,0.011788
 ribble_flp,max_delays_ns,1
 ribble_flp,period_ns,1
 ribble_flp,power_mw,67.9877
 ribble_flp,setup_slack_ns,0.029462
 ribble_flp,synth_cells,97412
-ribble_flp,timed_endpoints,190282
+ribble_flp,timed_endpoints,253706
 ribble_flp,wire_length_um,1.53558e+06

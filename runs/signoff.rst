@@ -328,3 +328,59 @@ capture in the five handshake entries. Alone on the same layout, ``signoff
 run --only crossings`` then passed with 13 of 13 items in 351 s. The
 capture mode times these paths in full within ``core_clk`` (run ct1,
 ``capture.rst``), which is stricter than the bounds of func.
+
+s9: four modes from a clean checkout, SIGNOFF PASS
+--------------------------------------------------
+
+Run s9 is ``make signoff`` in a clean checkout of commit 6c79173, with
+``build/`` a link to an empty folder. The flow rebuilt layout f6 to GDS
+with the same final DEF and netlist as s8 (MD5 ``f056c986...`` and
+``48d53a5a...``). ``make signoff`` then passed the bump-source check,
+wrote and checked every view, the capture SDC included, passed every
+project check (``check: all checks passed``) and ran ``signoff run
+signoff/ribble_flp.toml -j 12 --record``, which took 140 minutes and
+ended::
+
+    PASS  slack        84 of 84 items passed, 3705 s
+    PASS  corners      17 of 17 items passed, 3708 s
+    PASS  exceptions   3 of 3 items passed, 8107 s
+    PASS  constrained  33 of 33 items passed, 8110 s
+    PASS  clocks       26 of 26 items passed, 8110 s
+    PASS  sdc          39 of 39 items passed, 8116 s
+    PASS  routing      6 of 6 items passed, 8421 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ribble_flp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed as well: lock, size, design, placement, bench,
+structure, grid, coverage, crossings (13 of 13), mutants, equiv, lvs, rtl,
+macros, gatesim, power, drc, ir, electrical and parasitics. The goals check
+judged the outline's new goal: a die of 66,331 um2 against at most 66,331.
+
+Worst slack of each mode and corner, from the items of the slack check in
+the run's ``report.json``:
+
+======= ====== ============ ============ ============
+Mode    Corner Setup        Recovery     Hold
+======= ====== ============ ============ ============
+func    SS     +29.5 ps     +702.2 ps    +30.4 ps
+func    TT     +182.0 ps    +794.4 ps    +18.3 ps
+func    FF     +250.8 ps    +845.0 ps    +11.8 ps
+shift   SS     +4,360.9 ps  +702.2 ps    +30.4 ps
+shift   TT     +4,732.2 ps  +794.4 ps    +18.3 ps
+shift   FF     +4,866.3 ps  +845.0 ps    +11.8 ps
+capture SS     +4,360.9 ps  +702.2 ps    +30.4 ps
+capture TT     +4,732.2 ps  +794.4 ps    +18.3 ps
+capture FF     +4,866.2 ps  +845.0 ps    +11.8 ps
+bist    SS     +29.5 ps     +702.2 ps    +30.4 ps
+bist    TT     +182.0 ps    +794.4 ps    +18.3 ps
+bist    FF     +250.8 ps    +845.0 ps    +11.8 ps
+======= ====== ============ ============ ============
+
+The figures of func, shift and bist are those of s6. The static drop was
+1.62% on VDD and 1.93% on VSS, DRC found no violation in the windows that
+its deck ran, and LVS found no short and no open among 126,266 nets.
+Mutants: 28 of 30 and 18 of 20 in control logic, with survivors 12, 27, 93
+and 105; coverage 634 of 634 lines and 259 of 261 branches. The four modes
+add three exceptions and 63,424 timed endpoints to the recorded figures,
+which ``runs/signoff.csv`` now holds.
