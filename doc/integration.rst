@@ -22,11 +22,13 @@ figures. The figures come from three sources:
   called "f6 timing check" below), which timed every mode at every corner,
 * the flow's own reports and the final DEF of f6.
 
-The block is signed off as release 1.0 (commit 7429274): the whole
-sign-off run s6, from a clean checkout, and the release run s7 gave SIGNOFF
-PASS on f6, with the timing figures of the f6 timing check. Their figures,
-such as the IR drop, DRC and LVS, are given in the README and in
-``runs/signoff.rst``.
+Release 1.1 (commit bd55d44) adds the scan capture mode. The whole
+sign-off run s9, from a clean checkout of commit 6c79173, gave SIGNOFF PASS
+on f6 in the four modes func, shift, capture and bist, with the timing
+figures of the f6 timing check in the other three. Release 1.0 (commit
+7429274) was signed off by runs s6 and s7 in three modes. The figures of
+the whole runs, such as the IR drop, DRC and LVS, are given in the README
+and in ``runs/signoff.rst``.
 
 Outline and pins
 ----------------
@@ -158,14 +160,17 @@ check), and every signal port meets a buffer inside the block before any
 logic (f6 timing check).
 
 With these budgets f6 met setup with +29.5 ps in func and bist and
-+4,360.9 ps in shift at SS, recovery with +702.2 ps in every mode at SS,
-and hold with +11.8 ps at FF (sign-off run s6, which gave the figures of
-the f6 timing check). Hold at a chip top that times the block flat may read
++4,360.9 ps in shift and capture at SS, recovery with +702.2 ps in every
+mode at SS, and hold with +11.8 ps at FF in every mode (sign-off run s9,
+which gave the figures of the f6 timing check in func, shift and bist). Hold at a chip top that times the block flat may read
 a few picoseconds worse than the block alone; the block keeps its 11.8 ps.
 The worst setup path in func lies inside the block. The worst output path,
 to ``scan_out[8]``, had +78.9 ps at SS in func and bist. All 63 slack
 items and all 19 electrical items of the f6 timing check passed, over the
-three modes and the SS, TT and FF corners.
+three modes and the SS, TT and FF corners, and all 84 and 25 of run s9
+over the four modes. In capture the ring crossing held with +28.4 ps into
+the configuration unit and +30.7 ps into the ring node at FF (run ct1,
+``runs/capture.rst``).
 
 Resets
 ------

@@ -67,4 +67,7 @@ hand-off views of f6 (``views.rst``). The results of f7 stand in
 
 On 2026-12-21 layout f6 was rebuilt from commit 08732b8 to the same final
 database, and run ct1 timed it with the new capture mode beside the other
-three (``capture.rst``). It met every limit, so no layout run followed.
+three (``capture.rst``). It met every limit, so no layout run followed. The
+whole runs s8, stopped on the capture mode's crossings, and s9, which gave
+SIGNOFF PASS in four modes, rebuilt f6 again from clean checkouts with the
+same DEF and netlist (``signoff.rst``).
