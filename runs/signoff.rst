@@ -384,3 +384,26 @@ Mutants: 28 of 30 and 18 of 20 in control logic, with survivors 12, 27, 93
 and 105; coverage 634 of 634 lines and 259 of 261 branches. The four modes
 add three exceptions and 63,424 timed endpoints to the recorded figures,
 which ``runs/signoff.csv`` now holds.
+
+s10: the release run, stopped without a verdict
+-----------------------------------------------
+
+Run s10 was ``make release`` (``signoff run signoff/ribble_flp.toml -j 12
+--release``) in the checkout of s9, moved to commit bd55d44, which adds the
+record of s9 and its ``runs/signoff.csv`` and changes no input of the
+layout or setting of the sign-off. The flow's stages saw the same inputs
+and were not redone. For part of the run the machine also ran the
+continuous integration. A whole run takes about 140 minutes, which did not
+fit before the end of the working session, so s10 was stopped after 37
+minutes with no verdict. By then these checks had passed::
+
+    PASS  design       14 of 14 items passed, 84 s
+    PASS  bench        16 of 16 items passed, 136 s
+    PASS  coverage     3 of 3 items passed, 194 s
+    PASS  crossings    13 of 13 items passed, 1066 s
+    PASS  equiv        6 of 6 items passed, 1104 s
+    PASS  rtl          6 of 6 items passed, 1706 s
+
+with lock, size, placement, structure and grid. The record check, which
+compares the run's figures with ``runs/signoff.csv``, had not run. Release
+1.1 therefore rests on s9 alone until a whole release run passes.
