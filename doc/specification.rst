@@ -899,7 +899,10 @@ core_reset     core reset alone in mid-traffic and in the middle of a lane
                happen, and a check that the first transfer carries a beat
                taken after it
 ring_reset     ring reset alone in mid-traffic, with an access in the first
-               cycle after it
+               cycle after it, and during a descriptor write that still
+               waits at the release and then times out or is granted once
+               the traffic ends, when the request after the release must
+               be answered busy at once
 tables         table loads and read-back through the ring, descriptor
                accesses at full load and at idle, and the multi-message
                cases (two and three messages a slot, a lane shared by two
@@ -911,5 +914,8 @@ overflow       stalled consumers, a partly dropped beat, dropped messages
                and overflow flags
 bist           memory test on good memories
 bist_fault     memory test with a fault in one bank and one descriptor macro
-alternate      full load alternating two messages and none for a queue
+alternate      full load alternating two messages and none for a queue, and
+               whole-beat flits that put two beats for q2 back to back while
+               q2 drains single-message entries, each queue with a backlog
+               checked to pop every cycle
 ============== ==============================================================

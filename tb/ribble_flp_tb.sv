@@ -163,6 +163,7 @@ module ribble_flp_tb;
   localparam int RING_IDLE = 0;
   localparam int RING_PROFILE = 1;
   localparam int RING_DESCRIPTOR = 2;
+  localparam int RING_DESCRIPTOR_GRANTED = 3;
 
   // Flit to send: up to four beats, then idle cycles
   class flit_item;
@@ -2022,7 +2023,9 @@ module ribble_flp_tb;
       int ignored_tag;
       int first_tag;
       int release_edge;
+      bit descriptor_write;
 
+      descriptor_write = (in_flight == RING_DESCRIPTOR || in_flight == RING_DESCRIPTOR_GRANTED);
       set_parity(parity);
       case (in_flight)
         RING_DESCRIPTOR: begin
@@ -2030,6 +2033,12 @@ module ribble_flp_tb;
                    core_accesses);
           descriptor_blocked = 1;
           ring_send(OPCODE_WRITE, desc_address(1, 9, 1), 32'h0, 0, tag);
+        end
+        RING_DESCRIPTOR_GRANTED: begin
+          $display("ring reset during a descriptor write granted after the release, the access after %0d",
+                   core_accesses);
+          descriptor_blocked = 1;
+          ring_send(OPCODE_WRITE, desc_address(1, 9, 1), 32'h1357_9BDF, 0, tag);
         end
         RING_PROFILE: begin
           $display("ring reset during a profile write, the access after %0d", core_accesses);
@@ -2076,7 +2085,18 @@ module ribble_flp_tb;
       wait_ring(3);
       ring_send(OPCODE_WRITE, profile_address(7), 32'd14, 0, ignored_tag);
       own[ignored_tag].discarded = 1;
-      ring_send(OPCODE_READ, profile_address(7), 32'h0, in_flight == RING_DESCRIPTOR, first_tag);
+      ring_send(OPCODE_READ, profile_address(7), 32'h0, descriptor_write, first_tag);
+
+      // End the traffic once the core has seen the read, so that the discarded
+      // write is granted while the read waits for its answer. Ended earlier, the
+      // write would complete before the read reaches the node.
+      if (in_flight == RING_DESCRIPTOR_GRANTED) begin
+        while (!own[first_tag].taken) begin
+          @(posedge ring_clk);
+        end
+        @(posedge ring_clk);
+        flit_plan.delete();
+      end
       if (in_flight == RING_IDLE) begin
         ring_finish(first_tag, value);
       end else begin
@@ -2087,10 +2107,14 @@ module ribble_flp_tb;
                        own[first_tag].taken_edge - release_edge));
       end
       case (in_flight)
-        RING_DESCRIPTOR: begin
+        RING_DESCRIPTOR, RING_DESCRIPTOR_GRANTED: begin
           if (status != STATUS_BUSY) begin
             fail($sformatf("request while the discarded access runs answered %s, expected busy",
                            status_name(status)));
+          end
+          if (status >= 0 && own[first_tag].answer_edge - own[first_tag].taken_edge > 2) begin
+            fail($sformatf("busy answer after the ring reset took %0d ring cycles",
+                           own[first_tag].answer_edge - own[first_tag].taken_edge));
           end
           wait_ring(30);
           descriptor_blocked = 0;
@@ -2116,6 +2140,14 @@ module ribble_flp_tb;
       ring_write(profile_address(7), 32'(10 + parity));
       wait_ring(10);
       ring_read(profile_address(7), value);
+
+      // Read back the descriptor that the granted write committed
+      if (in_flight == RING_DESCRIPTOR_GRANTED) begin
+        bit known;
+        model.access(OPCODE_WRITE, desc_address(1, 9, 1), 32'h1357_9BDF, 0, status, value, known);
+        ring_read(desc_address(1, 9, 0), value);
+        ring_read(desc_address(1, 9, 1), value);
+      end
     endtask
 
     task test_ring_reset();
@@ -2145,6 +2177,15 @@ module ribble_flp_tb;
       if (credit_stalls != 0) begin
         fail($sformatf("full load waited %0d cycles for credits", credit_stalls));
       end
+      drain();
+
+      // Parity 1 leaves the request toggle set at the reset, which the node must keep
+      $display("background traffic at full load, ended in the round");
+      for (int n = 0; n < 100; n++) begin
+        send_full_load_flit();
+      end
+      wait_core(40);
+      ring_reset_round(1, RING_DESCRIPTOR_GRANTED);
       drain();
       ring_read(desc_address(1, 9, 0), value);
       check_counters();
@@ -3080,6 +3121,8 @@ module ribble_flp_tb;
     task test_alternate();
       int each[4] = '{FORMAT_EACH, FORMAT_EACH, FORMAT_EACH, FORMAT_EACH};
       int alternate[4] = '{FORMAT_LOW_PAIR, FORMAT_HIGH_PAIR, FORMAT_LOW_PAIR, FORMAT_HIGH_PAIR};
+      int q2_last[4] = '{FORMAT_ALL_Q0, FORMAT_ALL_Q1, FORMAT_ALL_Q3, FORMAT_ALL_Q2};
+      int q2_first[4] = '{FORMAT_ALL_Q2, FORMAT_ALL_Q0, FORMAT_ALL_Q1, FORMAT_ALL_Q3};
       int start;
       int stop;
       int misses;
@@ -3130,6 +3173,66 @@ module ribble_flp_tb;
         end
       end
       $display("q0: %0d cycles without a pop in %0d, %0d cycles waiting for credits", misses,
+               stop - start, credit_stalls);
+      if (credit_stalls != 0) begin
+        fail("the link waited for credits");
+      end
+      drain();
+      check_counters();
+
+      // Stall q2 behind single-message entries
+      $display("q2 stalled, 40 single-message entries");
+      ready_percent[2] = 0;
+      for (int n = 0; n < 10; n++) begin
+        send_work_flit(each, 0);
+      end
+      drain_others();
+      if (model.expected[2].size() != 40) begin
+        fail($sformatf("q2 holds %0d messages, expected 40", model.expected[2].size()));
+      end
+
+      // Release q2 under whole-beat flits
+      // Each flit pair puts q2's two beats back to back, so q2 gets two entries
+      // in each of two cycles in a row and a read waits for the write register.
+      // The backlog then pops every cycle only if the read side catches up two
+      // entries at a time.
+      $display("full load of whole-beat flits with q2's beats back to back, 80 flits");
+      clear_measurements();
+      for (int q = 0; q < QUEUE_COUNT; q++) begin
+        transfer_log[q].delete();
+      end
+      for (int n = 0; n < 80; n++) begin
+        if (n % 2 == 0) begin
+          send_work_flit(q2_last, 0);
+        end else begin
+          send_work_flit(q2_first, 0);
+        end
+      end
+      @(posedge core_clk);
+      #(core_period * 0.1);
+      transfer_log_start = core_edge + 1;
+      transfer_logging = 1;
+      ready_percent[2] = 100;
+      wait_sent();
+      $display("q2 backlog at the last beat: %0d messages", model.expected[2].size());
+      if (model.expected[2].size() < 32) begin
+        fail("q2 backlog drained before the end of the window");
+      end
+      start = transfer_log_start;
+      stop = last_beat_edge;
+      transfer_logging = 0;
+      misses = 0;
+      for (int e = start + 1; e <= stop; e++) begin
+        int index;
+        index = e - transfer_log_start;
+        if (index < transfer_log[2].size() && !transfer_log[2][index]) begin
+          if (misses == 0) begin
+            fail($sformatf("q2 did not pop at edge %0d with a backlog", e));
+          end
+          misses++;
+        end
+      end
+      $display("q2: %0d cycles without a pop in %0d, %0d cycles waiting for credits", misses,
                stop - start, credit_stalls);
       if (credit_stalls != 0) begin
         fail("the link waited for credits");
