@@ -179,9 +179,26 @@ f6 timing  slack, electrical (four jobs, 68 minutes)    63 of 63 and 19 of 19 it
 fn_m1      lock, design, bench, coverage, mutants       all passed; 27 of 30 and 18 of 20 mutants,
                                                         100% of lines, 99.2% of branches
 fn_fix     the same, after commit 8bb8d38               all passed; 28 of 30 and 18 of 20 mutants
+mu1        bench, coverage, mutants, on commit 1913492  all passed; 29 of 30 and 19 of 20 mutants,
+           (``-j 3``, 16 minutes)                       634 of 634 lines, 259 of 261 branches
 s5         clocks, sdc, constrained, exceptions, with   all passed after 116 minutes, on the s4
            ``patience = 8``                             build
 ========== ============================================ =========================================
+
+Run mu1 judged the bench of commit 1913492, which adds a ring reset round
+and a queue phase aimed at survivors 12 and 93 of s9. Both are now caught,
+and two survivors remain::
+
+    PASS  mutants      2 of 2 items passed, 926 s
+            note: survivor 27 (all): rtl/flp_queue.sv:358: u_queue_2.unread_count[0] inverted (Yosys's $sub, pin Y, bit 0 of 8)
+            note: survivor 105 (control): rtl/flp_descriptor_table.sv:40: u_descriptor_table_0.lookup_enable stuck at 1 in 'lookup_enable | access_grant', in the logic of u_descriptor_table_1.memory_enable
+
+Survivor 27 changes no output. Its signal is used only in ``unread_count >
+8'd1``, which does not depend on bit 0, and in a bank read assertion, which
+the mutant runs drop. A simulation of a copy that flags every cycle in which
+``second_ready`` differs from the RTL's ran the random and alternate runs
+with no flag. Survivor 105 enables an idle descriptor macro, which no port
+shows (see the README).
 
 Run s5 judged the four audits that timed out in s4, on the same build, with
 the tools' time-outs raised eight times. The audits took about 69 minutes
