@@ -423,4 +423,45 @@ minutes with no verdict. By then these checks had passed::
 
 with lock, size, placement, structure and grid. The record check, which
 compares the run's figures with ``runs/signoff.csv``, had not run. Release
-1.1 therefore rests on s9 alone until a whole release run passes.
+1.1 rested on s9 alone until run s11.
+
+s11: the release run, SIGNOFF PASS
+----------------------------------
+
+Run s11 is ``make release`` (``signoff run signoff/ribble_flp.toml -j 12
+--release``) in the checkout of s9 and s10, moved to commit 74d0a8d. The
+commits from 6c79173 to 74d0a8d add the records of s9 and s10, the figures
+of s9 in ``runs/signoff.csv``, and lines of the README and the integration
+notes; none changes an input of the layout or a setting of the sign-off.
+The flow's stages saw the same inputs and were not redone, so s11 judged
+the build of s9. It ran alone for most of its 141 minutes, beside run mu1
+(``-j 3``) and the continuous integration for part of them, and ended::
+
+    PASS  slack        84 of 84 items passed, 4040 s
+    PASS  corners      17 of 17 items passed, 4040 s
+    PASS  exceptions   3 of 3 items passed, 8288 s
+    PASS  constrained  33 of 33 items passed, 8290 s
+    PASS  clocks       26 of 26 items passed, 8291 s
+    PASS  sdc          39 of 39 items passed, 8295 s
+    PASS  routing      6 of 6 items passed, 8461 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ribble_flp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of s9 passed again, and the record check found each of the 15
+figures equal to the one that s9 wrote to ``runs/signoff.csv``. The run's
+``report.json`` marks it as a release. The worst slack of every mode and
+corner is that of s9 in the table above, item for item, with setup
++29.5 ps in func and bist and +4,360.9 ps in shift and capture at SS, and
+hold +11.8 ps at FF in every mode. The static drop was 1.62% on VDD and
+1.93% on VSS, DRC found no violation in the windows that its deck ran, and
+LVS found no short and no open among 126,266 nets. Mutants: 28 of 30 and 18
+of 20 in control logic, with the survivors 12, 27, 93 and 105 of s9, since
+the run judged the bench of release 1.1. The goals check passed the die of
+66,331 um2 against at most 66,331.
+
+Release 1.1 is therefore commit bd55d44 (with 74d0a8d, which changes only
+records and text), signed off by s9 (``make signoff``) and s11 (``make
+release``) in the modes func, shift, capture and bist.
