@@ -25,7 +25,8 @@ figures. The figures come from three sources:
 Release 1.1 (commit bd55d44) adds the scan capture mode. The whole
 sign-off run s9, from a clean checkout of commit 6c79173, gave SIGNOFF PASS
 on f6 in the four modes func, shift, capture and bist, with the timing
-figures of the f6 timing check in the other three. Release 1.0 (commit
+figures of the f6 timing check in the other three, and the release run s11
+on the same build passed with the same figures. Release 1.0 (commit
 7429274) was signed off by runs s6 and s7 in three modes. The figures of
 the whole runs, such as the IR drop, DRC and LVS, are given in the README
 and in ``runs/signoff.rst``.
