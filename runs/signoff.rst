@@ -465,3 +465,30 @@ the run judged the bench of release 1.1. The goals check passed the die of
 Release 1.1 is therefore commit bd55d44 (with 74d0a8d, which changes only
 records and text), signed off by s9 (``make signoff``) and s11 (``make
 release``) in the modes func, shift, capture and bist.
+
+s12: the bench of 1913492, SIGNOFF PASS
+---------------------------------------
+
+Run s12 is ``make signoff`` in the same checkout and build, moved to commit
+2ac63c1. After release 1.1 only the testbench changed among the sign-off's
+inputs (commit 1913492, a ring reset round and a queue phase aimed at
+survivors 12 and 93), so the flow, the views and the layout were not
+redone. ``make signoff`` passed every project check and ran the whole
+sign-off with ``--record`` alone on the machine, in 109 minutes::
+
+    PASS  bench        16 of 16 items passed, 132 s
+    PASS  coverage     3 of 3 items passed, 234 s
+    PASS  mutants      2 of 2 items passed, 618 s
+            note: survivor 27 (all): rtl/flp_queue.sv:358: u_queue_2.unread_count[0] inverted (Yosys's $sub, pin Y, bit 0 of 8)
+            note: survivor 105 (control): rtl/flp_descriptor_table.sv:40: u_descriptor_table_0.lookup_enable stuck at 1 in 'lookup_enable | access_grant', in the logic of u_descriptor_table_1.memory_enable
+    PASS  slack        84 of 84 items passed, 3105 s
+    PASS  routing      6 of 6 items passed, 6564 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ribble_flp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The other 21 checks passed as in s9. The 84 slack items are those of s11
+item for item, the 15 recorded figures left ``runs/signoff.csv`` unchanged,
+and the IR drop, DRC and LVS results are those of s9. Mutants: 29 of 30
+(96.7%) and 19 of 20 in control logic (95%); coverage 634 of 634 lines and
+259 of 261 branches.
