@@ -70,4 +70,6 @@ database, and run ct1 timed it with the new capture mode beside the other
 three (``capture.rst``). It met every limit, so no layout run followed. The
 whole runs s8, stopped on the capture mode's crossings, and s9, which gave
 SIGNOFF PASS in four modes, rebuilt f6 again from clean checkouts with the
-same DEF and netlist (``signoff.rst``).
+same DEF and netlist (``signoff.rst``). On the same build, the release run
+s10 was stopped without a verdict, and the release run s11 and run s12,
+with a new bench, gave SIGNOFF PASS.
