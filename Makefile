@@ -275,3 +275,4 @@ clean_build:
 include checks.mk
 include views.mk
 include picture.mk
+include eco.mk
