@@ -6,9 +6,10 @@ the Ribble-FLP specification (specification.rst), with its fix and the run
 that covers it. R1 to R12 were found in the first version of the design. S1
 and S3 to S6 are further cases in the queues and the resets. S2, a case in
 the descriptors, is listed with the change that fixes it, under Review of
-the several-messages change. A testbench run is named by its plusarg
-(``+test=NAME``). The status column gives the result of the covering run,
-with the commit or run that gave it.
+the several-messages change. D1 to D5, on the drop counters of release 1.2,
+are listed under Review of the drop counter change. A testbench run is named
+by its plusarg (``+test=NAME``). The status column gives the result of the
+covering run, with the commit or run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -393,4 +394,81 @@ none of them changes the design.
        the same information in the record that it reads for every message,
        and save an array of entry masks in every queue.
      - tables, random, overflow
+     - not yet run
+
+Review of the drop counter change
+---------------------------------
+
+Release 1.2 adds the drop counters DROPS_0 to DROPS_3 by a functional ECO on
+the routed database of f6 (specification, Drop counters). D1 to D5 are the
+faults found in a review of the patch ``eco/drop_counters/rtl.patch`` and of
+the ECO's method, each with the fix that the specification now holds. The
+counters count overflow drops only, so B7 stays open for the credits of
+messages dropped for an error. None of the covering runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 27 15 10
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - D1
+     - A new clock gate on a leaf net of the tree clocks its flops a gate
+       delay after that net. The clock pins of f6 already arrive at 249.1 to
+       303.3 ps at SS, so the new flops break the skew limit of 80 ps.
+     - high
+     - Each new gate takes the net that feeds the clock pin of a
+       neighbouring existing clock gate, chosen by its timed arrival, so its
+       flops are clocked at the depth of the existing gated flops.
+     - clock check on the placed and on the final ECO database
+     - not yet run
+   * - D2
+     - The drop count is taken as the hit total less ``kept_count``, or
+       ``kept_count`` is registered beside the hit total. Either loads the
+       block's worst setup path, from ``u_queue_2.record_allocate_ptr``
+       through the record room and ``kept_count`` into a record-store clock
+       gate enable, with +29.5 ps at SS (release run s11).
+     - medium
+     - Each queue registers only its hit total at edge b + 6 and in the next
+       cycle subtracts the number of bits set in the registered
+       ``slot_valid``. The count reaches the counter at edge b + 7, 80 flops
+       behind eight clock gates.
+     - patched bench runs, and the timing of the ECO in ``runs/eco.rst``
+       and in its sign-off run
+     - not yet run
+   * - D3
+     - The ECO reads a parasitics file of f6 that a clean build does not
+       make, so an ECO run from a clean checkout lacks it.
+     - medium
+     - The ECO script extracts its own parasitics from the final database
+       of f6, which make rebuilds unchanged, into
+       ``build/ribble_flp_drops/``, and needs no other file of f6.
+     - ECO run record ``runs/eco.rst``, ECO sign-off run from a clean
+       checkout
+     - not yet run
+   * - D4
+     - A goal that bounds the rerouted nets needs their count, which is
+       known only after the first ECO run. Set before it, the bound is a
+       guess that can fail a good layout or pass a bad one.
+     - medium
+     - nets_rerouted is recorded without a bound. cells_added is bounded at
+       1.5 times the predicted count and cells_moved at 0.
+     - ECO sign-off run (goals), ECO run record ``runs/eco.rst``
+     - not yet run
+   * - D5
+     - The added flops change the scan view at the chip. Registering both
+       the hit total and ``kept_count`` gave 100 flops, which five on each
+       of the 16 chains does not place. At 80 the chains grow to 1,871 and
+       1,872 flops and the data at every ``scan_out`` flips, so the chip's
+       patterns of release 1.1 no longer fit.
+     - low
+     - 80 flops, stitched five on each chain at the chain links nearest to
+       them. The specification gives the new lengths and the flipped
+       polarity of every chain, and the patterns are made again from the
+       ECO netlist.
+     - scan shift check on the ECO netlist
      - not yet run

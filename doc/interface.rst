@@ -6,9 +6,10 @@ adapter, cuts up to three messages out of each of the beat's four 16-byte
 slots and delivers them on four queue ports. Software loads the parsing
 tables over the register ring on ``ring_clk``. This document gives what is
 seen at the ports and through the registers, fully enough to verify the
-block from. The parameter ``WINDOW``
-(written W below) is the crossbar window in bytes. The built design uses the
-value in the table of parameters.
+block from. Release 1.2 adds four drop counters (DROPS_0 to DROPS_3), which
+are marked where they appear, and is otherwise the same as release 1.1. The
+parameter ``WINDOW`` (written W below) is the crossbar window in bytes. The
+built design uses the value in the table of parameters.
 
 Parameters
 ----------
@@ -212,9 +213,15 @@ dropped while the partner keeps to its credits.
 The partner knows the tables, so it spends credits only for the messages
 that it knows the block delivers. A message that the block drops for a
 descriptor, framing or match error, or for an overflow, is never transferred,
-and a credit spent on it is lost. The block keeps no count of lost credits.
-Only a core reset restores them, because the link restores every queue's
-128 credits after it (see Core reset).
+and a credit spent on it is lost. Release 1.1 keeps no count of lost credits.
+Release 1.2 counts, for each queue, the messages dropped for an overflow
+(DROPS_N). A queue overflows only when the partner has sent it more messages
+than its credits allow, so these counters count the messages sent beyond the
+credits. Drops for a framing, match or descriptor error are left to the
+error counters, because their credits cannot be charged to a queue. A flit
+without a match has no profile, so no descriptor names a queue for its
+messages. Only a core reset restores lost credits, because the link restores
+every queue's 128 credits after it (see Core reset).
 
 One beat can bring a queue up to twelve messages, three in each slot. The
 queue takes all of them in one cycle, with no stall and no loss, while it has
@@ -227,10 +234,12 @@ not been transferred by edge b + 5. It keeps the beat's messages for it in
 slot and field order while the held messages and those kept so far from the
 beat number at most 128, and drops the rest. A transfer at edge b + 6 itself
 is not counted, so the count errs toward a drop by one cycle. A drop sets the
-queue's sticky overflow flag (STATUS). A queue stores a lane only when it
-keeps at least one of the lane's messages, so every message that is kept
-leaves with its own bytes, action code and flit offset. The messages of later
-beats are kept again, in order, once there is room.
+queue's sticky overflow flag (STATUS) at edge b + 7. In release 1.2 the
+queue's drop counter (DROPS_N) also takes the beat's drops at edge b + 7, one
+edge after the decision, so both change at the same edge. A queue stores a
+lane only when it keeps at least one of the lane's messages, so every message
+that is kept leaves with its own bytes, action code and flit offset. The
+messages of later beats are kept again, in order, once there is room.
 
 For example, a queue whose consumer is stalled holds 127 messages and gets a
 beat with one message for it in slot 0 and one in slot 2. It keeps the first
@@ -350,16 +359,21 @@ Address         Access  Name            Contents
                                         saturating
 0x0012          R/W     DESC_ERRORS     descriptor errors, 16 bits,
                                         saturating
+0x0014 + N      R/W     DROPS_N         messages for queue N (0 to 3)
+                                        dropped for an overflow, 16 bits,
+                                        saturating (release 1.2)
 0x0100 + 4i + w R/W     MATCH i         entry i (0 to 15), word w (0 to 2)
 0x0200 + p      R/W     PROFILE p       profile p (0 to 7), bits 3:0 shift
 0x1000 + 0x400t R/W     DESC t a        table t (0 to 3), entry a (0 to
 + 2a + w                                127), word w (0 or 1)
 =============== ======= =============== ====================================
 
-A write of any value to an error counter clears it. Read-only registers
-ignore writes and answer done. The match control word (word 2) holds enable
-in bit 0 and the profile number in bits 6:4. Its other bits read as zero.
-Unused bits of every register read as zero.
+A write of any value to an error counter or a drop counter clears it.
+Read-only registers ignore writes and answer done. The drop counters count
+only overflow drops (see Capacity, credits and overflow), and release 1.1
+answers error at 0x0014 to 0x0017. The match control word (word 2) holds
+enable in bit 0 and the profile number in bits 6:4. Its other bits read as
+zero. Unused bits of every register read as zero.
 
 Collisions
 ----------
@@ -380,6 +394,14 @@ write of 1 to a STATUS overflow bit and a drop  the flag stays set
 that sets the same flag in the same cycle
 read of STATUS or an error counter and an       the read returns the value
 event that changes it in the same cycle         before that cycle's events
+write to DROPS_N that executes in the cycle     the counter is cleared and
+ending at edge b + 7, and drops of queue N      holds only those drops
+counted at that edge
+read of DROPS_N whose answer is taken in the    the read returns the value
+cycle ending at edge b + 7, and drops of queue  before those drops
+N counted at that edge
+drops that take DROPS_N past 0xFFFF             the counter stays at 0xFFFF
+                                                until a write clears it
 up to twelve messages of one beat for one       all taken in the same cycle,
 queue                                           in slot and field order, while
                                                 the queue has room
@@ -408,6 +430,9 @@ request to a node with an access running        answered busy at once
 answer ready while a word passes                the answer leaves first
 =============================================== =============================
 
+The rows on DROPS_N hold for release 1.2. Edge b + 7 is the edge that counts
+the drops of a beat sampled at edge b.
+
 Resets
 ------
 
@@ -422,11 +447,12 @@ Core reset
 
 From the assertion of ``core_rst_n`` every ``qN_valid`` is low. The core's
 synchronous reset empties the pipeline and every queue at once, clears the
-match enables, the overflow flags, the error counters and the memory test
-results. The match values, masks and profile numbers, the profile table and
-the descriptor tables are kept.
+match enables, the overflow flags, the error counters, the drop counters
+(release 1.2) and the memory test results. The match values, masks and
+profile numbers, the profile table and the descriptor tables are kept.
 Beats that arrive from the assertion until the fourth edge after the release
-are dropped and are not counted as framing errors.
+are dropped and are counted neither as framing errors nor, in release 1.2,
+as drops.
 
 A ring access that reaches the core during its reset, or that the reset
 interrupts, is answered error. After a core reset the link partner must
@@ -452,7 +478,8 @@ buffer and whether it waits for an answer. An access that the node had
 handed to the core before the reset runs once in the core, and its answer is
 discarded. After the release, a request for the node
 that arrives while a discarded access is still running in the core is
-answered busy. Parsing goes on through a ring reset.
+answered busy. Parsing goes on through a ring reset, and the drop counters
+of release 1.2 keep their values and go on counting.
 
 Clocks and modes
 ----------------

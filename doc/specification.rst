@@ -257,10 +257,12 @@ spends it reaches the steer stage at least six edges later.
 
 A message that is dropped for an overflow, or for a descriptor, framing or
 match error, never reaches a transfer, so a credit spent on it is not
-returned. The block keeps no count of such credits, because none is asked
-for. Only a core reset, after which the link restores every queue's
-credits, makes good the loss. This is a limitation of the design, and the
-interface states what the link partner must do about it.
+returned. Release 1.1 keeps no count of such credits, because none was asked
+for. Release 1.2 counts the overflow drops of each queue (see Drop counters),
+but still no credit lost to an error. Only a core reset, after which the
+link restores every queue's credits, makes good the loss. This is a
+limitation of the design, and the interface states what the link partner
+must do about it.
 
 Record store
 ~~~~~~~~~~~~
@@ -426,7 +428,8 @@ the reset synchronizers, seven flops in all, which are listed in runs/ (scan
 chains). The plan counted about 22,000 flops. Synthesis of the changed RTL
 gives 29,868 (run f6), so 29,861 are on the chains, 1,866 or 1,867 a chain,
 and the placed database of f6 has chain 0 at 1,867. The longest chain takes
-18.7 us to load at the 100 MHz shift clock. The flops of the ring clock
+18.7 us to load at the 100 MHz shift clock. Release 1.2 adds five flops to
+every chain (see Drop counters). The flops of the ring clock
 domain end the last chain behind a lockup latch.
 
 After each load the tester lowers ``scan_en`` for one capture edge of
@@ -879,7 +882,8 @@ delivers them. At that freeze the outline is a core of 288.144 by 222.480 um
 in a die of 292.464 by 226.800 um, a die area of 66,331 um2, as the flow
 derives it from the synthesized area of 97,424 cells (run f6). After the
 freeze an RTL change needs a reason from a report, a review finding or a
-failing test, written in its commit.
+failing test, written in its commit. Release 1.2 leaves ``rtl/`` at release
+1.1 and makes its change by an ECO on the layout (see Drop counters).
 
 The self-checking testbench ``ribble_flp_tb`` compares the block with the
 reference model. You select a run with ``+test=NAME``.
@@ -919,3 +923,153 @@ alternate      full load alternating two messages and none for a queue, and
                q2 drains single-message entries, each queue with a backlog
                checked to pop every cycle
 ============== ==============================================================
+
+Drop counters
+-------------
+
+Release 1.2 counts, for each queue, the messages that it drops for an
+overflow, in the registers DROPS_0 to DROPS_3. A queue overflows only when
+the link partner has sent it more messages than its credits allow, so the
+counters show a partner that breaks the credit rule and by how many
+messages. Messages dropped for a framing, match or descriptor error stay
+with their own error counters. Their credits cannot be charged to a queue,
+because a flit without a match has no profile, so no descriptor names a
+queue for its messages. The interface gives the registers, their collisions
+and their resets.
+
+The change is a functional ECO on the routed database of f6, the layout of
+release 1.1. The RTL in ``rtl/`` stays at release 1.1, and the change is the
+patch ``eco/drop_counters/rtl.patch``.
+
+Counting
+~~~~~~~~
+
+A queue counts its drops one cycle after the steer decision. For a beat
+sampled at edge b, the steer stage registers the decision at edge b + 6.
+At the same edge each queue registers the beat's hit total (the number of
+the beat's records for the queue, 0 to 12) and ``slot_valid``, which has one
+bit for each record bank that its write stage loads with a kept record. In
+the next cycle the queue's drop count is the hit total less the number of
+bits set in ``slot_valid``, and the configuration unit adds it to the
+queue's counter at edge b + 7. The counters are 16 bits wide, stop at
+0xFFFF, and are read and cleared like the error counters, through the same
+decode of address bits 1:0.
+
+================= ============== ====== ========================================
+Group             Unit           Flops  Clock gate opens on
+================= ============== ====== ========================================
+hit register      each queue     4      a hit total or a held total that is
+                                        not zero
+drop counter      ``flp_config`` 16     a clear, or a drop count that is not
+                                        zero
+Total (4 of each)                80     eight gates, one for each register
+================= ============== ====== ========================================
+
+Every gate is closed on an idle link, so the new flops take no clock then,
+and the idle power stays that of f6 apart from the eight gates' clock pins.
+The 504 ungated flops of f6 stay as they are, so 98.3% of the 29,948 flops
+are gated.
+
+The count could be taken in the steer stage as the hit total less
+``kept_count``. The worst setup path of the block, however, starts at
+``u_queue_2.record_allocate_ptr`` and runs through the record room and
+``kept_count`` into the enable of a record-store clock gate, with +29.5 ps at
+SS (release run s11). Registering ``kept_count`` would add a load on that
+path, and 20 flops (100 in all), which do not divide into five for each
+chain. The registered ``slot_valid`` already holds the number of kept
+records one cycle later, so the queue subtracts that instead and leaves the
+path as it is (review finding D2).
+
+Layout change
+~~~~~~~~~~~~~
+
+The ECO changes only what the patch needs and keeps the rest of f6.
+``make eco_sources`` copies ``rtl/``, ``tb/`` and ``model/`` into
+``build/ribble_flp_drops/src`` and applies every patch in
+``eco/drop_counters/`` to the copy. ``make eco_synth`` synthesizes the
+patched copy with the unchanged synthesis script. The ECO script then takes
+these steps:
+
+1. Start from the final database of f6, which make rebuilds unchanged, and
+   extract its parasitics into ``build/ribble_flp_drops/``, so that the ECO
+   needs no file that a clean build does not make (review finding D3).
+2. Compare the new netlist with the synthesized netlist of f6 net by net. A
+   net matches when the same cells build it from the same registers and
+   ports.
+3. Copy into the database only the gates of the changed registers' cones
+   that have no match. Each copied cone joins the existing nets at branches
+   near the new cells rather than at a register's output root, so that no
+   register on a tight path drives the new load itself.
+4. Remove the gates that no longer drive anything.
+5. Place only the new cells, with every existing cell locked.
+6. Give each new clock gate the net that feeds the clock pin of a
+   neighbouring existing clock gate, chosen by its timed arrival.
+7. Run the clock check and time the placed database at SS, before routing.
+8. Stitch the 80 new flops into the 16 scan chains, five on each, at the
+   chain links nearest to them.
+9. Route incrementally. Only new nets and nets whose pins changed lose their
+   wires.
+10. Repair, fill, extract and stream the GDS.
+
+The clock pins of f6 arrive at 249.1 to 303.3 ps at SS. A new gate on a
+leaf net of the tree would clock its flops a gate delay after that net, and
+break the skew limit of 80 ps (review finding D1). The net that feeds an
+existing gate's clock pin is balanced for a gate below it, so the new flops
+are clocked at the depth of the existing gated flops.
+
+The five flops on each chain keep the chains balanced within one flop.
+Every scan flop of the kit inverts, so the data at ``scan_out`` flips on
+every chain, and the chip's scan patterns must be made again from the ECO
+netlist (review finding D5). A load takes 1,872 shift cycles, 18.72 us at
+100 MHz.
+
+============ ==================== ==================== ========================
+Chains       Flops, release 1.1   Flops, release 1.2   Data at ``scan_out``,
+                                                       release 1.2
+============ ==================== ==================== ========================
+0 to 4       1,867 each           1,872 each           as shifted in
+5 to 15      1,866 each           1,871 each           inverted
+============ ==================== ==================== ========================
+
+Sign-off
+~~~~~~~~
+
+The sign-off configuration ``signoff/ribble_flp_drops.toml`` includes the
+same locked limits as that of release 1.1. Its ``[frozen]`` table starts from
+the final database of f6 and keeps the ports, the pins and their order, the
+outline, the placement and the clock tree, with the removed gates and the
+new cells listed under ``except``. Its goals bound the change itself.
+
+=============== ===================================== =========================
+Goal            Bound                                 Reason
+=============== ===================================== =========================
+cells_added     at most 1.5 times the predicted count the copy stays within
+                                                      the patch's cones
+cells_moved     at most 0                             every existing cell is
+                                                      locked
+nets_rerouted   recorded without a bound              no bound can be set
+                                                      before the first run
+                                                      (review finding D4)
+=============== ===================================== =========================
+
+Equivalence proves the ECO netlist against the resynthesized patched netlist
+and against the patched RTL.
+
+Size and figures
+~~~~~~~~~~~~~~~~
+
+The change was predicted to add [[FIGURE: predicted cells added by the ECO]]
+cells. The table gives the figures of f6 beside those of the ECO run,
+[[FIGURE: ECO run name]], which is recorded in ``runs/eco.rst``.
+
+============================= =================== ==================================================
+Figure                        f6                  Release 1.2
+============================= =================== ==================================================
+synthesized cells             97,424              97,897 ([[FIGURE: run name of the patched copy's synthesis]])
+cells added by the ECO        \-                  [[FIGURE: cells added in the ECO run]]
+cells removed by the ECO      \-                  [[FIGURE: cells removed in the ECO run]]
+nets rerouted                 \-                  [[FIGURE: nets rerouted in the ECO run]]
+core_clk insertion delay      303.3 ps            [[FIGURE: core_clk insertion delay after the ECO, SS]]
+core_clk skew                 54.2 ps             [[FIGURE: core_clk skew after the ECO, SS]]
+setup WNS at SS               +29.5 ps (s11)      [[FIGURE: setup WNS at SS after the ECO, and its run]]
+============================= =================== ==================================================
