@@ -37,3 +37,4 @@ $(ECO_SOURCE_STAMP): | $(ECO_STAMP_DIR)
 # Synthesis of the patched copy with the unchanged script
 eco_synth: $(ECO_SOURCE_STAMP)
 	$(MAKE) synth BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
+include eco_bench.mk
