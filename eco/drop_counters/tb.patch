@@ -570,7 +570,11 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
      // Stalled consumers overflow the queues
      task test_overflow();
        logic [31:0] value;
-@@ -2738,6 +2936,7 @@
+@@ -2735,9 +2933,11 @@
+                             FORMAT_TRIPLE_Q0, FORMAT_EACH, FORMAT_EACH, FORMAT_EACH,
+                             FORMAT_EMPTY, FORMAT_EMPTY, FORMAT_EMPTY, FORMAT_EMPTY,
+                             FORMAT_HIGH_PAIR, FORMAT_HIGH_PAIR, FORMAT_HIGH_PAIR, FORMAT_HIGH_PAIR};
++      int no_pulses[$];
  
        load_work_tables();
        set_ready(100);
@@ -578,7 +582,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
  
        // The second of two messages in lanes 0 and 2 is dropped, right behind the fill
        overflow_q0(127, lanes_zero_two, 0);
-@@ -2746,6 +2945,17 @@
+@@ -2746,6 +2946,17 @@
        overflow_q0(126, part_lane, 6);
        check_counters();
  
@@ -587,7 +591,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
 +      twelve_into_q0(1, 1, 123, {5, 6}, 6);
 +      twelve_into_q0(3, 3, 120, {4, 6}, 3);
 +      twelve_into_q0(2, 3, 124, {6}, 19);
-+      twelve_into_q0(0, 0, 127, {}, 11);
++      twelve_into_q0(0, 0, 127, no_pulses, 11);
 +      check_drops();
 +      clear_drops(0);
 +      check_drops();
@@ -596,7 +600,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
        ready_percent[0] = 0;
        ready_percent[1] = 100;
        ready_percent[2] = 0;
-@@ -2776,6 +2986,9 @@
+@@ -2776,6 +2987,9 @@
        set_ready(100);
        drain();
        restore_credits();
@@ -606,7 +610,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
  
        // Clear the flags one at a time
        ring_write(ADDRESS_STATUS, 32'h0000_0000);
-@@ -2816,6 +3029,14 @@
+@@ -2816,6 +3030,14 @@
        restore_credits();
        ring_write(ADDRESS_STATUS, 32'h0000_0008);
        ring_read(ADDRESS_STATUS, value);
@@ -621,7 +625,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
  
        // A core reset clears the rest
        pulse_core_reset(20);
-@@ -3328,6 +3549,7 @@
+@@ -3328,6 +3550,7 @@
        core_judging = 0;
        ring_judging = 0;
        core_reset_event = 0;
