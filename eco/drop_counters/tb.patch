@@ -441,18 +441,15 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
        end else begin
          ring_wait(first_tag, status, value);
        end
-@@ -2154,6 +2245,7 @@
-       logic [31:0] value;
-       load_work_tables();
-       load_profile(7, 1);
+@@ -2189,6 +2280,20 @@
+       drain();
+       ring_read(desc_address(1, 9, 0), value);
+       check_counters();
++
++      // Drops, then ring resets in mid-traffic that keep them, with a drop
++      // counter read at the fifth ring edge after each release
 +      overflow_all();
-       set_ready(70);
-       $display("background traffic with gaps");
-       for (int n = 0; n < 160; n++) begin
-@@ -2164,7 +2256,15 @@
-       ring_reset_round(0, RING_IDLE);
-       ring_reset_round(1, RING_PROFILE);
-       ring_reset_round(0, RING_PROFILE);
++      set_ready(70);
 +      for (int parity = 1; parity >= 0; parity--) begin
 +        for (int n = 0; n < 60; n++) begin
 +          send_full_load_flit(random_below(4));
@@ -460,12 +457,12 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
 +        wait_core(60);
 +        ring_reset_round(parity, RING_IDLE, 1);
 +      end
-       drain();
-+      check_drops();
-       set_ready(100);
-       $display("background traffic at full load");
-       clear_measurements();
-@@ -2714,6 +2814,104 @@
++      drain();
++      check_counters();
+     endtask
+ 
+     // Registers, staging and the ring chain
+@@ -2714,6 +2819,104 @@
        ring_read(ADDRESS_STATUS, value);
      endtask
  
@@ -570,7 +567,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
      // Stalled consumers overflow the queues
      task test_overflow();
        logic [31:0] value;
-@@ -2735,9 +2933,11 @@
+@@ -2735,9 +2938,11 @@
                              FORMAT_TRIPLE_Q0, FORMAT_EACH, FORMAT_EACH, FORMAT_EACH,
                              FORMAT_EMPTY, FORMAT_EMPTY, FORMAT_EMPTY, FORMAT_EMPTY,
                              FORMAT_HIGH_PAIR, FORMAT_HIGH_PAIR, FORMAT_HIGH_PAIR, FORMAT_HIGH_PAIR};
@@ -582,7 +579,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
  
        // The second of two messages in lanes 0 and 2 is dropped, right behind the fill
        overflow_q0(127, lanes_zero_two, 0);
-@@ -2746,6 +2946,17 @@
+@@ -2746,6 +2951,17 @@
        overflow_q0(126, part_lane, 6);
        check_counters();
  
@@ -600,7 +597,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
        ready_percent[0] = 0;
        ready_percent[1] = 100;
        ready_percent[2] = 0;
-@@ -2776,6 +2987,9 @@
+@@ -2776,6 +2992,9 @@
        set_ready(100);
        drain();
        restore_credits();
@@ -610,7 +607,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
  
        // Clear the flags one at a time
        ring_write(ADDRESS_STATUS, 32'h0000_0000);
-@@ -2816,6 +3030,14 @@
+@@ -2816,6 +3035,14 @@
        restore_credits();
        ring_write(ADDRESS_STATUS, 32'h0000_0008);
        ring_read(ADDRESS_STATUS, value);
@@ -625,7 +622,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
  
        // A core reset clears the rest
        pulse_core_reset(20);
-@@ -3328,6 +3550,7 @@
+@@ -3328,6 +3555,7 @@
        core_judging = 0;
        ring_judging = 0;
        core_reset_event = 0;
