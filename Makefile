@@ -188,25 +188,38 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 	$(OPENROAD) -no_init -no_splash -exit flow/route_picture.tcl 2>&1 | tee $(LOG_DIR)/route_picture.log
 	touch $@
 
-# Build every level to GDS, run the project's checks and the sign-off, and
-# record its figures. It takes long and much memory: run one at a time.
-# The whole sign-off run after the views and the project's checks, which
-# writes its figures to runs/signoff.csv
+# The drop counter ECO on the final layout
+include eco.mk
+
+# Build every level to GDS, f6 and the drop counter ECO on it, run the
+# project's checks on both and the whole sign-off of both configurations
+# side by side with the jobs split between them, and record their figures.
+# It takes long and much memory: run one at a time.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?= --record
-signoff: $(FINAL_STAMP)
+SIGNOFF_HALF = $(shell echo $$(( $(SIGNOFF_JOBS) / 2 )))
+signoff: $(FINAL_STAMP) $(ECO_FINAL_STAMP)
 	$(PYTHON_EXE) scripts/bump_sources.py --check $(RESULTS_DIR)/final.def signoff/$(DESIGN).sources.toml
+	$(PYTHON_EXE) scripts/bump_sources.py --check $(ECO_BUILD)/final.def signoff/$(DESIGN).sources.toml
 	$(MAKE) views
-	checks=0; $(MAKE) -k checks check_floorplan 2>&1 | tee $(LOG_DIR)/checks.log || checks=$$?; \
-	  $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | \
-	  tee $(LOG_DIR)/signoff.log; \
-	  test $$checks -eq 0 || { echo "signoff: the project's checks failed, see $(LOG_DIR)/checks.log"; exit 1; }
+	$(MAKE) eco_views
+	checks=0; $(MAKE) -k -j 2 checks check_floorplan eco_checks eco_check_floorplan 2>&1 | \
+	  tee $(LOG_DIR)/checks.log || checks=$$?; \
+	  $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_HALF) $(SIGNOFF_FLAGS) > $(LOG_DIR)/signoff.log 2>&1 & \
+	  base=$$!; \
+	  $(SIGNOFF) run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_HALF) $(SIGNOFF_FLAGS) > $(ECO_LOG_DIR)/signoff.log 2>&1 & \
+	  change=$$!; \
+	  base_status=0; wait $$base || base_status=$$?; \
+	  change_status=0; wait $$change || change_status=$$?; \
+	  tail -3 $(LOG_DIR)/signoff.log $(ECO_LOG_DIR)/signoff.log; \
+	  test $$checks -eq 0 || { echo "signoff: the project's checks failed, see $(LOG_DIR)/checks.log"; exit 1; }; \
+	  test $$base_status -eq 0 -a $$change_status -eq 0
 
-# A release run judges the same layout at the release bars and compares its
-# figures with the committed runs/signoff.csv, so it follows a make signoff
-# whose record is committed
-release: $(FINAL_STAMP)
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --release 2>&1 | tee $(LOG_DIR)/release.log
+# A release run judges the changed layout at the release bars and compares
+# its figures with the committed runs/signoff.csv, so it follows a make
+# signoff whose record is committed
+release: $(FINAL_STAMP) $(ECO_FINAL_STAMP)
+	$(SIGNOFF) run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) --release 2>&1 | tee $(ECO_LOG_DIR)/release.log
 
 # Supply bumps of the routed layout for the sign-off IR-drop check
 bump_sources: $(FINAL_STAMP)
@@ -220,13 +233,14 @@ ir_map:
 	  --supply 0.7 --limit-pct 2.4 --scale 1.5 --out doc/ir_map.png
 
 # Continuous integration, in about 20 minutes: the sign-off's checks of the
-# sources beside the flow through placement. Once placement is done, the
+# sources and of the patched copy with the drop counters, beside the flow
+# through placement. Once placement is done, the
 # floorplan check, the checks' own tests and equivalence of the placed
 # netlist run beside the early sign-off on the placed DEF, whose twelve
 # timing runs (four modes at three corners) take most of the time.
-.PHONY: ci ci_function ci_layout ci_early
+.PHONY: ci ci_function ci_layout ci_early ci_drops
 ci:
-	$(MAKE) -j 3 ci_function ci_layout ci_early
+	$(MAKE) -j 4 ci_function ci_layout ci_early ci_drops
 
 ci_function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 \
@@ -275,4 +289,3 @@ clean_build:
 include checks.mk
 include views.mk
 include picture.mk
-include eco.mk

@@ -37,4 +37,112 @@ $(ECO_SOURCE_STAMP): | $(ECO_STAMP_DIR)
 # Synthesis of the patched copy with the unchanged script
 eco_synth: $(ECO_SOURCE_STAMP)
 	$(MAKE) synth BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
+
+# Parasitics of f6's final database, extracted here, since a clean build
+# has no sign-off parasitics and every sign-off run empties its folder
+ECO_START := $(RESULTS_DIR)/final.odb
+ECO_START_SPEF := $(ECO_BUILD)/start.spef
+ECO_SPEF_STAMP := $(ECO_STAMP_DIR)/eco_parasitics.$(FINAL_HASH)
+
+eco_parasitics: $(ECO_SPEF_STAMP)
+
+$(ECO_SPEF_STAMP): | $(FINAL_STAMP) $(ECO_STAMP_DIR)
+	rm -f $(ECO_STAMP_DIR)/eco_parasitics.*
+	CHECK_DATABASE=$(ECO_START) CHECK_SPEF=$(ECO_START_SPEF) $(PNR_RUN) scripts/extract_parasitics.tcl \
+	  2>&1 | tee $(ECO_LOG_DIR)/start_parasitics.log
+	touch $@
+
+# Patch of the routed netlist: the cones of the new registers and of the
+# answer register, whose read decode the change widens. It follows the
+# patched RTL alone, not the testbench.
+ECO_CHANGED := u_config.answer_word*
+ECO_DIR := $(ECO_BUILD)/eco
+ECO_PATCH := $(ECO_DIR)/patch.tcl
+ECO_PATCH_INPUTS := scripts/eco_patch.py scripts/netlist.py $(SYNTH_TOOL_FILES) $(SDC_FILES)
+ECO_RTL_HASH := $(call content_hash,$(RTL_FILES) $(ECO_PATCH_DIR)/rtl.patch,$(RTL_FILES))
+ECO_PATCH_HASH := $(call content_hash,$(ECO_PATCH_INPUTS),$(ECO_RTL_HASH) $(FINAL_HASH) $(ECO_CHANGED))
+ECO_PATCH_STAMP := $(ECO_STAMP_DIR)/eco_patch.$(ECO_PATCH_HASH)
+
+eco_patch: $(ECO_PATCH_STAMP)
+
+$(ECO_PATCH_STAMP): | $(FINAL_STAMP) $(ECO_SOURCE_STAMP)
+	rm -f $(ECO_STAMP_DIR)/eco_patch.* $(ECO_STAMP_DIR)/eco_place.*
+	$(MAKE) eco_synth
+	mkdir -p $$(readlink -m $(ECO_DIR))
+	$(PYTHON_EXE) scripts/eco_patch.py --new $(ECO_BUILD)/synth.v --old $(RESULTS_DIR)/synth.v \
+	  --routed $(RESULTS_DIR)/final.v --routed-def $(RESULTS_DIR)/final.def --top $(DESIGN) \
+	  --lef $(SC_LEF_FILES) $(MACRO_LEF_FILES) --ignore-port scan_out --changed '$(ECO_CHANGED)' \
+	  --out $(ECO_PATCH) --report $(ECO_DIR)/patch.rpt 2>&1 | tee $(ECO_LOG_DIR)/patch.log
+	touch $@
+
+# Patch, placement of the new cells and scan stitching on the final
+# database of f6
+ECO_PLACE_INPUTS := $(SETUP_FILES) flow/eco_place.tcl flow/settings/eco.tcl flow/scan.tcl \
+  flow/settings/scan.tcl flow/report.tcl
+ECO_PLACE_HASH := $(call content_hash,$(ECO_PLACE_INPUTS),$(ECO_PATCH_HASH) $(CTS_DONT_USE))
+ECO_PLACE_STAMP := $(ECO_STAMP_DIR)/eco_place.$(ECO_PLACE_HASH)
+ECO_ENV = ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_DIR=$(ECO_DIR) \
+  RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_REPORTS_DIR) DONT_USE_CELLS='$(CTS_DONT_USE)'
+
+eco_place: $(ECO_PLACE_STAMP)
+
+$(ECO_PLACE_STAMP): | $(ECO_PATCH_STAMP) $(ECO_SPEF_STAMP)
+	rm -f $(ECO_STAMP_DIR)/eco_place.* $(ECO_STAMP_DIR)/eco_route.* $(ECO_STAMP_DIR)/eco_final.*
+	$(ECO_ENV) $(PNR_RUN) flow/eco_place.tcl 2>&1 | tee $(ECO_LOG_DIR)/place.log
+	touch $@
+
+# Incremental global and detailed routing of the changed nets, and repair
+ECO_ROUTE_INPUTS := $(SETUP_FILES) flow/eco_route.tcl flow/settings/route.tcl flow/report.tcl \
+  $(PNR_ROUTE_HOOKS)
+ECO_ROUTE_HASH := $(call content_hash,$(ECO_ROUTE_INPUTS),$(ECO_PLACE_HASH))
+ECO_ROUTE_STAMP := $(ECO_STAMP_DIR)/eco_route.$(ECO_ROUTE_HASH)
+
+eco_route: $(ECO_ROUTE_STAMP)
+
+$(ECO_ROUTE_STAMP): | $(ECO_PLACE_STAMP)
+	rm -f $(ECO_STAMP_DIR)/eco_route.* $(ECO_STAMP_DIR)/eco_final.*
+	$(ECO_ENV) $(PNR_RUN) flow/eco_route.tcl 2>&1 | tee $(ECO_LOG_DIR)/route.log
+	touch $@
+
+# Fill, final database and DEF, the merged GDS and a picture of the
+# routing, by the finishing steps of the layout
+ECO_FINAL_HASH := $(call content_hash,$(FINAL_INPUTS),$(ECO_ROUTE_HASH) $(GDS_FILES) $(LAYER_MAP))
+ECO_FINAL_STAMP := $(ECO_STAMP_DIR)/eco_final.$(ECO_FINAL_HASH)
+
+eco eco_final: $(ECO_FINAL_STAMP)
+
+$(ECO_FINAL_STAMP): | $(ECO_ROUTE_STAMP)
+	rm -f $(ECO_STAMP_DIR)/eco_final.* $(ECO_BUILD)/final.gds
+	$(ECO_ENV) $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(ECO_LOG_DIR)/finish.log
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(ECO_BUILD)/final.def --tech $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES) --gds $(GDS_FILES) \
+	  --allow-empty fakeram --top $(DESIGN) --out $(ECO_BUILD)/final.gds 2>&1 | tee $(ECO_LOG_DIR)/gds.log
+	RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_REPORTS_DIR) $(OPENROAD) -no_init -no_splash -exit \
+	  flow/route_picture.tcl 2>&1 | tee $(ECO_LOG_DIR)/route_picture.log
+	touch $@
+
+# The project's checks on the final netlist and database of the change,
+# as on f6's, in a folder of their own
+ECO_CHECK_VARS = BUILD_DIR=$(ECO_BUILD) FINAL_STAMP=$(ECO_FINAL_STAMP) RTL_FILES="$(ECO_RTL_FILES)" \
+  CHECKS_DIR=$(ECO_BUILD)/checks \
+  BENCH_SOURCES="$(ECO_SOURCE_DIR)/model/flp_model_pkg.sv $(ECO_SOURCE_DIR)/tb/ribble_flp_tb.sv"
+
+.PHONY: eco_checks eco_check_floorplan eco_views
+eco_checks: $(ECO_FINAL_STAMP)
+	$(MAKE) -k checks $(ECO_CHECK_VARS)
+
+eco_check_floorplan: $(ECO_FINAL_STAMP)
+	FLOORPLAN_DATABASE=$(ECO_BUILD)/final.odb RESULTS_DIR=$(ECO_BUILD) $(PNR_RUN) scripts/check_floorplan.tcl \
+	  2>&1 | tee $(ECO_LOG_DIR)/check_floorplan.log
+
+# Hand-off views of the changed layout
+eco_views: $(ECO_FINAL_STAMP)
+	$(MAKE) views BUILD_DIR=$(ECO_BUILD) FINAL_STAMP=$(ECO_FINAL_STAMP)
+
+# The sign-off's checks of the patched copy, and its collision testbench
+ci_drops: $(ECO_SOURCE_STAMP)
+	$(SIGNOFF) run signoff/$(ECO_DESIGN).toml --only lock,design,bench,mutants,coverage -j 3 \
+	  --out build/signoff/ci_drops
+	$(MAKE) check_collisions_drops test_check_collisions_drops
+
 include eco_bench.mk

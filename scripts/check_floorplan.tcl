@@ -8,7 +8,13 @@ if {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne ""} {
   source $::env(CHECK_SETTINGS)
 }
 
-read_db $::env(RESULTS_DIR)/4_place.odb
+# The placed database, or another layout of the same floorplan
+set design $::env(RESULTS_DIR)/4_place.odb
+if {[info exists ::env(FLOORPLAN_DATABASE)] && $::env(FLOORPLAN_DATABASE) ne ""} {
+  set design $::env(FLOORPLAN_DATABASE)
+}
+puts "check: reading $design"
+read_db $design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0

@@ -216,3 +216,26 @@ reason = "scan flops and chains are added after placement; scan_en drives their 
 # at one point on the nearest M9 strap of its net.
 [power]
 mode = "func"
+
+# The change is a functional ECO on the final layout of f6: the ports,
+# pins, outline, placement and clock tree of f6 stay
+[frozen]
+start = "build/ribble_flp/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# The patch's cones hold 1,467 cells on the patched synthesis (1,379
+# gates, 80 flops and 8 clock gates), counted before the first layout run
+# by scripts/eco_patch.py against f6's synthesis; the layout may add half
+# as many again in buffers and repairs
+[[goal]]
+figure = "cells_added"
+max = 2200
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The router also moves neighbouring nets and clock trunks, so the count of
+# rerouted nets is recorded without a bound
+[[goal]]
+figure = "nets_rerouted"
