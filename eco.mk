@@ -72,7 +72,7 @@ $(ECO_PATCH_STAMP): | $(FINAL_STAMP) $(ECO_SOURCE_STAMP)
 	$(PYTHON_EXE) scripts/eco_patch.py --new $(ECO_BUILD)/synth.v --old $(RESULTS_DIR)/synth.v \
 	  --routed $(RESULTS_DIR)/final.v --routed-def $(RESULTS_DIR)/final.def --top $(DESIGN) \
 	  --lef $(SC_LEF_FILES) $(MACRO_LEF_FILES) --ignore-port scan_out --changed '$(ECO_CHANGED)' \
-	  --out $(ECO_PATCH) --report $(ECO_DIR)/patch.rpt 2>&1 | tee $(ECO_LOG_DIR)/patch.log
+	  --out $(ECO_PATCH) --report $(ECO_DIR)/patch.rpt 2>&1 | tee $(ECO_LOG_DIR)/eco_patch.log
 	touch $@
 
 # Patch, placement of the new cells and scan stitching on the final
@@ -88,7 +88,7 @@ eco_place: $(ECO_PLACE_STAMP)
 
 $(ECO_PLACE_STAMP): | $(ECO_PATCH_STAMP) $(ECO_SPEF_STAMP)
 	rm -f $(ECO_STAMP_DIR)/eco_place.* $(ECO_STAMP_DIR)/eco_route.* $(ECO_STAMP_DIR)/eco_final.*
-	$(ECO_ENV) $(PNR_RUN) flow/eco_place.tcl 2>&1 | tee $(ECO_LOG_DIR)/place.log
+	$(ECO_ENV) $(PNR_RUN) flow/eco_place.tcl 2>&1 | tee $(ECO_LOG_DIR)/eco_place.log
 	touch $@
 
 # Incremental global and detailed routing of the changed nets, and repair
@@ -101,7 +101,7 @@ eco_route: $(ECO_ROUTE_STAMP)
 
 $(ECO_ROUTE_STAMP): | $(ECO_PLACE_STAMP)
 	rm -f $(ECO_STAMP_DIR)/eco_route.* $(ECO_STAMP_DIR)/eco_final.*
-	$(ECO_ENV) $(PNR_RUN) flow/eco_route.tcl 2>&1 | tee $(ECO_LOG_DIR)/route.log
+	$(ECO_ENV) $(PNR_RUN) flow/eco_route.tcl 2>&1 | tee $(ECO_LOG_DIR)/eco_route.log
 	touch $@
 
 # Fill, final database and DEF, the merged GDS and a picture of the
@@ -123,7 +123,7 @@ $(ECO_FINAL_STAMP): | $(ECO_ROUTE_STAMP)
 
 # The project's checks on the final netlist and database of the change,
 # as on f6's, in a folder of their own
-ECO_CHECK_VARS = BUILD_DIR=$(ECO_BUILD) FINAL_STAMP=$(ECO_FINAL_STAMP) RTL_FILES="$(ECO_RTL_FILES)" \
+ECO_CHECK_VARS = BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
   CHECKS_DIR=$(ECO_BUILD)/checks \
   BENCH_SOURCES="$(ECO_SOURCE_DIR)/model/flp_model_pkg.sv $(ECO_SOURCE_DIR)/tb/ribble_flp_tb.sv"
 
@@ -137,7 +137,13 @@ eco_check_floorplan: $(ECO_FINAL_STAMP)
 
 # Hand-off views of the changed layout
 eco_views: $(ECO_FINAL_STAMP)
-	$(MAKE) views BUILD_DIR=$(ECO_BUILD) FINAL_STAMP=$(ECO_FINAL_STAMP)
+	$(MAKE) views BUILD_DIR=$(ECO_BUILD) VIEW_STAMP=$(ECO_FINAL_STAMP)
+
+# Layout picture of the change, its new cells in a class of their own
+.PHONY: eco_picture
+eco_picture: $(ECO_FINAL_STAMP)
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(ECO_BUILD)/final.def --start $(RESULTS_DIR)/final.def \
+	  --lef $(SC_LEF_FILES) $(MACRO_LEF_FILES) --out doc/layout_drops.png
 
 # The sign-off's checks of the patched copy, and its collision testbench
 ci_drops: $(ECO_SOURCE_STAMP)

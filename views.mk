@@ -1,6 +1,9 @@
 # Hand-off views of the final layout
 
 VIEWS_DIR ?= $(BUILD_DIR)/views
+
+# The final layout that the views are written from, f6's unless given
+VIEW_STAMP ?= $(FINAL_STAMP)
 VIEW_LOG_DIR = $(VIEWS_DIR)/logs
 VIEW_WORK_DIR = $(VIEWS_DIR)/work
 VIEW_THREADS := 4
@@ -39,7 +42,7 @@ export VIEW_CORNERS VIEW_LIB_FILES_ss VIEW_LIB_FILES_tt VIEW_LIB_FILES_ff VIEWS_
 
 # Every view. Each is written under a temporary name and takes its own
 # name only once its check has passed.
-views: $(FINAL_STAMP) $(VIEW_LEF) $(VIEW_PINS) $(VIEW_SDC_FILES) $(VIEW_SPEF_FILES) $(VIEW_LIBERTY_FILES)
+views: $(VIEW_STAMP) $(VIEW_LEF) $(VIEW_PINS) $(VIEW_SDC_FILES) $(VIEW_SPEF_FILES) $(VIEW_LIBERTY_FILES)
 	@echo "views: GDS $(RESULTS_DIR)/final.gds and netlist $(RESULTS_DIR)/final.v"
 	@ls -l $(VIEW_LEF) $(VIEW_PINS) $(VIEW_SDC_FILES) $(VIEW_SPEF_FILES) $(VIEW_LIBERTY_FILES)
 
@@ -51,20 +54,20 @@ $(VIEW_LOG_DIR) $(VIEW_WORK_DIR):
 	mkdir -p $$(readlink -m $@)
 
 # Abstract, checked against the layout's die and pins
-$(VIEW_LEF): $(FINAL_STAMP) flow/view_abstract.tcl scripts/check_abstract.py | $(VIEW_LOG_DIR)
+$(VIEW_LEF): $(VIEW_STAMP) flow/view_abstract.tcl scripts/check_abstract.py | $(VIEW_LOG_DIR)
 	VIEW_LEF=$@.new $(PNR_RUN) flow/view_abstract.tcl 2>&1 | tee $(VIEW_LOG_DIR)/abstract.log
 	$(PYTHON_EXE) scripts/check_abstract.py $@.new $(RESULTS_DIR)/final.def 2>&1 | tee -a $(VIEW_LOG_DIR)/abstract.log
 	mv $@.new $@
 
 # Pin order along each edge, checked against the pin plan
-$(VIEW_PINS): $(FINAL_STAMP) scripts/pin_order.py scripts/check_pin_order.tcl flow/pins.tcl \
+$(VIEW_PINS): $(VIEW_STAMP) scripts/pin_order.py scripts/check_pin_order.tcl flow/pins.tcl \
   flow/settings/floorplan.tcl | $(VIEW_LOG_DIR)
 	$(PYTHON_EXE) scripts/pin_order.py $(RESULTS_DIR)/final.def --out $@.new 2>&1 | tee $(VIEW_LOG_DIR)/pins.log
 	tclsh scripts/check_pin_order.tcl $@.new 2>&1 | tee -a $(VIEW_LOG_DIR)/pins.log
 	mv $@.new $@
 
 # Parasitics of each corner
-$(VIEWS_DIR)/$(DESIGN).%.spef: $(FINAL_STAMP) flow/view_parasitics.tcl | $(VIEW_LOG_DIR)
+$(VIEWS_DIR)/$(DESIGN).%.spef: $(VIEW_STAMP) flow/view_parasitics.tcl | $(VIEW_LOG_DIR)
 	VIEW_RC_MODEL=$(VIEW_RC_MODEL_$*) VIEW_SPEF=$@.new $(PNR_RUN) flow/view_parasitics.tcl 2>&1 | \
 	  tee $(VIEW_LOG_DIR)/spef_$*.log
 	mv $@.new $@

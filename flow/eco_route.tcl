@@ -55,9 +55,21 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_
 report_stage eco_route_initial $reports_dir/eco_route_drc.rpt
 
 # Repair timing on extracted wires and route again, where the router has
-# its own step for it. The cells of the start keep their size.
+# its own step for it. The cells of the start keep their size, and are
+# locked so that the repair's legalization moves only new cells.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] cells of the start locked for the repair"
 if {$::env(PNR_ROUTE_HOOKS) ne ""} {
   source $::env(PNR_ROUTE_HOOKS)
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # Check antennas, which the kit has no rules for

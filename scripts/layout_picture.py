@@ -30,9 +30,11 @@ UNITS = [
 ]
 CLOCK = len(UNITS)
 PORTS = CLOCK + 1
+ADDED = PORTS + 1
 CLASSES = [(label, colour) for label, colour, _ in UNITS] + [
     ("clock tree", "#303030"),
     ("ports only", "#a0a0ff"),
+    ("added by the change", "#ff00ff"),
 ]
 UNIT_OF_TOP = {top: index for index, (_, _, tops) in enumerate(UNITS) for top in tops}
 OTHER_COLOUR = "#c8c8c8"
@@ -320,6 +322,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True,
                         help="LEF files of the standard cells and macros")
     parser.add_argument("--out", required=True, help="PNG to write")
+    parser.add_argument("--start", help="DEF of the layout before a change, whose new cells get a class of their own")
     args = parser.parse_args()
 
     # Read the layout
@@ -338,6 +341,19 @@ def main():
 
     # Walk the nets to the other cells
     how = label_cells(label, *build_graph(components, nets, lef_pins))
+
+    # Mark the cells that a change added to the start's
+    if args.start:
+        start_names = {name for name, _, _ in read_def(args.start)[3]}
+        added = 0
+        for index, (name, master, _) in enumerate(components):
+            if name not in start_names and not PHYSICAL_ONLY.match(master):
+                label[index] = ADDED
+                how[index] = "named"
+                added += 1
+        if added == 0:
+            fail(f"no cell of {args.def_file} is new against {args.start}")
+        print(f"layout_picture: {added} cells added to those of {args.start}")
 
     # Sort the placed cells by class
     points = [([], []) for _ in CLASSES + [None]]
@@ -371,8 +387,10 @@ def main():
     # Draw the cells, the clock tree above and the cells without a class below
     for group, (label_text, colour) in enumerate(CLASSES + [("no unit found", OTHER_COLOUR)]):
         count = len(points[group][0])
-        axes.scatter(*points[group], s=0.6, marker="s", linewidths=0, color=colour,
-                     zorder=2.5 if group == CLOCK else 1 if group == len(CLASSES) else 2,
+        if group == ADDED and not args.start:
+            continue
+        axes.scatter(*points[group], s=3.0 if group == ADDED else 0.6, marker="s", linewidths=0, color=colour,
+                     zorder=2.7 if group == ADDED else 2.5 if group == CLOCK else 1 if group == len(CLASSES) else 2,
                      label=f"{label_text} ({count})", rasterized=True)
         if group < len(UNITS):
             print(f"layout_picture: {label_text}: {count} cells, {counts[group]['named']} named, "
