@@ -11,10 +11,11 @@ arrives on an M8 and M9 mesh. The ports, registers and behaviour are given in
 the Ribble-FLP interface (interface.rst), and this guide does not repeat
 them.
 
-Every measured figure names the run that gave it. The layout is that of run
-f6, built from the RTL of commit f363bba, to which its final netlist was
-proved equal. Run f7 repeated f6 with eight threads and gave the same
-figures. The figures come from three sources:
+This guide describes release 1.2 and gives release 1.1 beside it wherever
+the two differ. Every measured figure names the run that gave it. The layout
+of release 1.1 is that of run f6, built from the RTL of commit f363bba, to
+which its final netlist was proved equal. Run f7 repeated f6 with eight
+threads and gave the same figures. The figures come from three sources:
 
 * the project's own checks on f6 (``make checks`` and ``make
   check_floorplan``, see checks.rst),
@@ -31,6 +32,40 @@ on the same build passed with the same figures. Release 1.0 (commit
 the whole runs, such as the IR drop, DRC and LVS, are given in the README
 and in ``runs/signoff.rst``.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds four drop counters, DROPS_0 to DROPS_3 at ring word
+addresses 0x0014 to 0x0017. Each is read and written over the register ring
+and counts, in 16 bits that stop at 0xFFFF, the messages that its queue
+drops for an overflow. The interface gives them in its register map. The
+change is a functional ECO on the routed database of f6. Every remaining
+cell of f6 stays in place and the new cells are placed in free rows. The
+``[frozen]`` table of the sign-off configuration keeps the ports, the pins
+and their order, the outline, the placement and the clock tree of f6.
+
+==================== =========================================================
+Item                 Release 1.2 against release 1.1
+==================== =========================================================
+registers            DROPS_0 to DROPS_3 added (release 1.1 answers error at
+                     0x0014 to 0x0017)
+ports and pins       unchanged, with the same pin order, outline, LEF abstract
+                     shape and supply straps
+hand-off views       built from the ECO database by ``make eco_views`` into
+                     ``build/ribble_flp_drops/views/`` (see Hand-off views)
+scan chains          five more flops on every chain and the polarity at
+                     ``scan_out`` flipped on every chain, so the chip's scan
+                     patterns must be generated again from the ECO netlist
+                     (see Scan chains)
+``core_clk`` tree    insertion delay and skew measured again on the ECO
+                     database (see Clocks)
+==================== =========================================================
+
+The sign-off figures in this guide, such as setup, hold, IR drop and power,
+are those of release 1.1 where they name f6, s9 or s11. The release 1.2
+figures will be given in ``runs/signoff.rst`` and the README once its
+sign-off run has been made.
+
 Outline and pins
 ----------------
 
@@ -42,10 +77,13 @@ power mesh and its supply pins (see Power).
 Every signal pin sits on the die boundary. The flow spreads each group of
 pins evenly over its span and moves each pin to the nearest free track,
 4 um or more from a corner and 5 um or more from a macro row. The spans
-follow the macro placement, so they move when the RTL changes. ``make
-views`` writes the pin order of the final layout, with each pin's edge,
-layer and position, to ``build/ribble_flp/views/ribble_flp.pins.csv``, and
-you should take the pins from that file.
+follow the macro placement, so they move when the block is laid out again
+from new RTL. The ECO of release 1.2 keeps every pin where f6 placed it.
+``make eco_views`` writes the pin order of the final layout, with each pin's
+edge, layer and position, to
+``build/ribble_flp_drops/views/ribble_flp.pins.csv``, and you should take
+the pins from that file. For release 1.1, ``make views`` wrote the same
+file to ``build/ribble_flp/views/``.
 
 ========= ====== ===================== ===================================
 Edge      Layer  Span in f6 (um)       Ports, in order along the span
@@ -91,7 +129,9 @@ Each clock has its own tree. The specification limits insertion delay to
 350 ps and skew to 80 ps at the slow corner, and you balance the
 neighbours' clocks to the block. The figures below were taken at the slow
 corner at every register and SRAM clock pin of each clock, on the extracted
-routed layout.
+routed layout of f6. On the ECO database of release 1.2 the clock check
+(run e2) gave ``core_clk`` an insertion delay of 305.3 ps and a skew of
+56.0 ps.
 
 =================== =========================== ===========================
 Figure              ``core_clk``                ``ring_clk``
@@ -171,7 +211,9 @@ items and all 19 electrical items of the f6 timing check passed, over the
 three modes and the SS, TT and FF corners, and all 84 and 25 of run s9
 over the four modes. In capture the ring crossing held with +28.4 ps into
 the configuration unit and +30.7 ps into the ring node at FF (run ct1,
-``runs/capture.rst``).
+``runs/capture.rst``). These are the figures of release 1.1. The release 1.2
+figures will be given in ``runs/signoff.rst`` and the README once its
+sign-off run has been made.
 
 Resets
 ------
@@ -351,31 +393,40 @@ Scan chains
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and each ``scan_out``
 is driven by a buffer after the chain's last flop. The chains hold 29,861 of
-the 29,868 flops of f6. The seven others are the first stages of the three
-synchronizers and the first two stages of both reset synchronizers
-(runs/scan-chains.rst). The kit's scan flop has only a QN output, so every
-flop inverts. A bit shifted into a chain leaves it after as many shift edges
-as the chain has flops, inverted where the table says so. The lengths and
-inversions are those of the scan shift check on the final netlist of f6,
-which passed (own checks on f6).
+the 29,868 flops of f6, and 29,941 of the 29,948 flops of release 1.2. The
+seven others are the first stages of the three synchronizers and the first
+two stages of both reset synchronizers (runs/scan-chains.rst). The kit's
+scan flop has only a QN output, so every flop inverts. A bit shifted into a
+chain leaves it after as many shift edges as the chain has flops, inverted
+where the table says so. The ECO of release 1.2 adds five flops to each
+chain, so the polarity at ``scan_out`` flips on every chain. The chip's scan
+patterns must be generated again from the ECO netlist, because patterns made
+for release 1.1 do not fit release 1.2. The lengths and inversions are those
+of the scan shift check, which passed on the final netlist of f6 (own checks
+on f6) and on the ECO netlist (own checks on the ECO database).
 
-============ ============ ========================
-Chains       Flops        Data at ``scan_out``
-============ ============ ========================
-0 to 4       1,867 each   inverted
-5 to 15      1,866 each   as shifted in
-============ ============ ========================
+========= =========== ================= =========== =================
+Chains    Flops, 1.1  ``scan_out``, 1.1 Flops, 1.2  ``scan_out``, 1.2
+========= =========== ================= =========== =================
+0 to 4    1,867 each  inverted          1,872 each  as shifted in
+5 to 15   1,866 each  as shifted in     1,871 each  inverted
+========= =========== ================= =========== =================
 
 The check writes the order of every chain to
-``build/checks/scan/final/chains.txt``.
+``build/ribble_flp_drops/checks/scan/final/chains.txt`` for release 1.2, and
+to ``build/checks/scan/final/chains.txt`` for f6.
 
 The 194 flops of the ring node's domain end chain 15, behind the lockup
-latch ``scan_lockup_15`` (a ``DLLx2`` in the final netlist of f6). The latch
-is clocked by the last core flop's clock and holds its data for half a
-cycle, because the ring flops take ``core_clk`` through their own branch of
-the tree. No chain passes from the ring domain back to the core. A load
-takes 1,867 cycles, 18.67 us at 100 MHz. The flow writes the chain order
-with each flop's domain to ``build/ribble_flp/reports/scan_chains.txt``.
+latch ``scan_lockup_15`` (a ``DLLx2`` in the final netlists of f6 and of
+release 1.2). The latch is clocked by the last core flop's clock and holds
+its data for half a cycle, because the ring flops take ``core_clk`` through
+their own branch of the tree. No chain passes from the ring domain back to
+the core. A load takes 1,872 cycles in release 1.2, 18.72 us at 100 MHz,
+and took 1,867 cycles in release 1.1, 18.67 us. The flow of f6 writes the
+chain order with each flop's domain to
+``build/ribble_flp/reports/scan_chains.txt``, and the ECO writes the chain
+link that takes each new flop to
+``build/ribble_flp_drops/reports/eco_scan.txt``.
 
 Memory test
 ~~~~~~~~~~~
@@ -400,19 +451,22 @@ The interface, section Memory test, gives the rest.
 Hand-off views
 --------------
 
-``make final`` writes the layout views into ``build/ribble_flp``, and
-``make views`` writes the abstract, the pin order, the parasitics, the
-constraints and the timing models into ``build/ribble_flp/views``. The
+The views of release 1.2 come from the ECO database. ``make eco`` writes the
+layout views into ``build/ribble_flp_drops``, and ``make eco_views``
+writes the abstract, the pin order, the parasitics, the constraints and the
+timing models into ``build/ribble_flp_drops/views``. The views of release
+1.1 came from f6, by ``make final`` into ``build/ribble_flp`` and ``make
+views`` into ``build/ribble_flp/views``, under the same file names. The
 abstract, the pin order and the SDC files each take their name only once
 their check has passed (checks.rst). In the table, ``views/`` stands for
-``build/ribble_flp/views``.
+``build/ribble_flp_drops/views``.
 
 =========== ================================================ ======================
 View        File                                             Use
 =========== ================================================ ======================
-GDS         ``build/ribble_flp/final.gds``                   chip merge, DRC and
+GDS         ``build/ribble_flp_drops/final.gds``             chip merge, DRC and
                                                              LVS
-netlist     ``build/ribble_flp/final.v``                     final scan-inserted
+netlist     ``build/ribble_flp_drops/final.v``               final scan-inserted
                                                              netlist, for LVS,
                                                              equivalence,
                                                              gate-level simulation
@@ -428,10 +482,11 @@ SDC         ``views/ribble_flp.func.sdc``, ``.shift.sdc``,   one for each mode
 Liberty     ``views/ribble_flp.ss.lib``, ``.tt.lib``,        timing model for chip
             ``.ff.lib``                                      timing, func mode
 power       ``build/checks/power/final``                     idle, quarter and
-            (``make check_power``)                           full load, for the
-                                                             chip power budget
-IR map      ``doc/ir_map.png`` (``make ir_map``)             the block's drop for
-                                                             the bump map above
+            (``make check_power``)                           full load of f6, for
+                                                             the chip power budget
+IR map      ``doc/ir_map.png`` (``make ir_map``)             the drop of release
+                                                             1.1 for the bump map
+                                                             above
 =========== ================================================ ======================
 
 The LEF gives the die as the macro's size, every signal pin on its edge and
@@ -464,7 +519,7 @@ estimate.
 Limitations and open items
 --------------------------
 
-These stand for f6.
+These stand for f6, and the item on lost credits gives release 1.2 as well.
 
 - A ring access to a descriptor table enables that macro. This is a fourth
   cause beside a valid beat, a pop and the memory test, because the tables
@@ -478,8 +533,10 @@ These stand for f6.
   them and their ratios.
 - A credit spent on a message that the block drops (for a descriptor,
   framing or match error, or for an overflow) is lost until the next core
-  reset, after which the link restores every queue's credits. The block
-  keeps no count of lost credits.
+  reset, after which the link restores every queue's credits. Release 1.1
+  keeps no count of lost credits. Release 1.2 counts the overflow drops of
+  each queue in DROPS_N. Messages dropped for a framing, match or descriptor
+  error are counted by their own error counters and not charged to a queue.
 - A scan capture at 1 GHz is not timed (see Test). The capture mode times
   the stuck-at capture at 100 MHz.
 
