@@ -205,8 +205,8 @@ foreach gate $new_gates {
   $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
 
-# Feed each new clock gate from the net of the earliest existing gate
-# nearby, and note the choice
+# Feed each new clock gate from the net of an existing gate nearby whose
+# clock pin arrives nearest the target, and note the choice
 set file [open $reports_dir/eco_clock_gates.txt w]
 foreach gate $new_gates {
   lassign [$gate getLocation] x y
@@ -217,7 +217,7 @@ foreach gate $new_gates {
       if {[eco_distance $inst $x $y] > $radius * $dbu} {
         continue
       }
-      if {$best eq "" || $arrival < [lindex $best 1]} {
+      if {$best eq "" || abs($arrival - $eco_gate_arrival) < abs([lindex $best 1] - $eco_gate_arrival)} {
         set best $source
       }
     }

@@ -222,6 +222,49 @@ mode = "func"
 [frozen]
 start = "build/ribble_flp/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the new flops and clock gates join the clock tree, and the old answer decode's gates that drive nothing after the patch are removed"
+
+# The new flops and their clock gates, then the removed gates as
+# flow/eco_place.tcl lists them in build/ribble_flp_drops/eco/removed.txt
+except = [
+  "u_config.g_drop_counter*", "u_queue_*.hit_held*", "u_queue_*.u_hit_gate.u_icg",
+  "_099957_", "_100086_", "_100359_", "_100360_", "_100363_", "_100371_", "_100372_", "_100373_",
+  "_100374_", "_100375_", "_100376_", "_100438_", "_100439_", "_100440_", "_100443_", "_100446_",
+  "_100447_", "_100448_", "_100471_", "_100480_", "_100563_", "_100572_", "_100581_", "_100590_",
+  "_100599_", "_100608_", "_100733_", "_100734_", "_100735_", "_100838_", "_100839_", "_100840_",
+  "_100841_", "_100842_", "_100843_", "_100847_", "_100848_", "_100849_", "_100850_", "_102185_",
+  "_112413_", "_112423_", "_112433_", "_112445_", "_112455_", "_112465_", "_112475_", "_112576_",
+  "_112578_", "_112580_", "_112581_", "_112582_", "_112583_", "_112584_", "_112585_", "_112586_",
+  "_112587_", "_112588_", "_112589_", "_112590_", "_112591_", "_112592_", "_112596_", "_112597_",
+  "_112598_", "_112599_", "_112600_", "_112601_", "_112602_", "_112603_", "_112604_", "_112605_",
+  "_112606_", "_112607_", "_112608_", "_112609_", "_112610_", "_112611_", "_112612_", "_112613_",
+  "_112614_", "_112615_", "_112616_", "_112617_", "_113404_", "_117162_", "_117163_", "_117165_",
+  "_117166_", "_129623_", "_129624_", "_129772_", "_129774_", "_129779_", "_129833_", "_129962_",
+  "_129963_", "_129966_", "_129967_", "_129968_", "_129969_", "_129970_", "_129971_", "_129972_",
+  "_129973_", "_129974_", "_129975_", "_129976_", "_129977_", "_129978_", "_129979_", "_129980_",
+  "_129983_", "_129984_", "_129986_", "_129987_", "_129990_", "_129991_", "_129994_", "_129995_",
+  "_129996_", "_129997_", "_129998_", "_129999_", "_130000_", "_130001_", "_130002_", "_130003_",
+  "_130004_", "_130005_", "_130006_", "_130007_", "_130008_", "_130009_", "_130010_", "_130011_",
+  "_130012_", "_130013_", "_130014_", "_130015_", "_130016_", "_130017_", "_130018_", "_130019_",
+  "_130020_", "_130021_", "_130022_", "_130023_", "_130024_", "_130025_", "_130026_", "_130028_",
+  "_130029_", "_130030_", "_130031_", "_130032_", "_130033_", "_130034_", "_130035_", "_130036_",
+  "_130037_", "_130038_", "_130039_", "_130041_", "_130042_", "_130043_", "_130044_", "_130045_",
+  "_130046_", "_130047_", "_130048_", "_130049_", "_130050_", "_130051_", "_130052_", "_130053_",
+  "_130054_", "_130055_", "_130056_", "_130057_", "_130058_", "_130059_", "_130060_", "_130061_",
+  "_130062_", "_130124_", "_130279_", "_130280_", "_130282_", "_130283_", "_130284_", "_130285_",
+  "_130286_", "_130287_", "_130288_", "_130289_", "_130290_", "_130292_", "_130293_", "_130294_",
+  "_130295_", "_130296_", "_130297_", "_130298_", "_130299_", "_130300_", "_130301_", "_130302_",
+  "_130303_", "_130304_", "_130305_", "_130306_", "_130307_", "_130308_", "_130309_", "_130311_",
+  "_130312_", "_130314_", "_130315_", "_130316_", "_130317_", "_130318_", "_130319_", "_130320_",
+  "_130321_", "_130322_", "_130323_", "_130324_", "_130325_", "_130326_", "_130327_", "_130328_",
+  "_130329_", "_130330_", "_130331_", "_130332_", "_130333_", "_130334_", "_130335_", "_130336_",
+  "_130337_", "_130338_", "_130339_", "_130340_", "_130344_", "_144379_", "_144553_", "_144741_",
+  "_144742_", "_144743_", "_144747_", "_144748_", "_144749_", "rebuffer15977", "rebuffer18194", "rebuffer6896",
+  "rebuffer7818", "rebuffer7890", "remap18785", "remap18786", "remap19415", "remap19428", "remap19444", "remap19446",
+  "remap19454", "remap19455", "remap19490", "remap19491", "remap19492", "remap19493", "remap19494", "remap19497",
+  "remap19498", "remap19499", "remap19503", "remap19504", "remap19640", "remap19683", "remap19684", "remap26512",
+  "remap26513",
+]
 
 # The patch's cones hold 1,467 cells on the patched synthesis (1,379
 # gates, 80 flops and 8 clock gates), counted before the first layout run
