@@ -993,29 +993,52 @@ these steps:
 1. Start from the final database of f6, which make rebuilds unchanged, and
    extract its parasitics into ``build/ribble_flp_drops/``, so that the ECO
    needs no file that a clean build does not make (review finding D3).
-2. Compare the new netlist with the synthesized netlist of f6 net by net. A
-   net matches when the same cells build it from the same registers and
-   ports.
-3. Copy into the database only the gates of the changed registers' cones
-   that have no match. Each copied cone joins the existing nets at branches
-   near the new cells rather than at a register's output root, so that no
-   register on a tight path drives the new load itself.
-4. Remove the gates that no longer drive anything.
-5. Place only the new cells, with every existing cell locked.
-6. Give each new clock gate the net that feeds the clock pin of a
-   neighbouring existing clock gate, chosen by its timed arrival.
-7. Run the clock check and time the placed database at SS, before routing.
-8. Stitch the 80 new flops into the 16 scan chains, five on each, at the
+2. Sort every net of the new netlist, of f6's synthesized netlist and of
+   f6's final netlist into classes (``scripts/eco_patch.py``). Two nets share
+   a class when the same cells build them from the same registers, ports
+   and constants; buffers and inverter pairs do not count, and like inputs
+   may be swapped.
+3. Take as changed the inputs of the new registers and clock gates and the
+   D pins of ``u_config.answer_word``, the only existing register whose
+   next state the patch alters. Resynthesis does not keep the structure of
+   unchanged logic, so a class comparison alone would mark thousands of
+   cones as changed. The equivalence checks prove that nothing else
+   changed.
+4. Copy into the database the gates of the changed cones whose class the
+   database lacks. Each copied cone joins an existing net of its class at
+   the branch whose driver is nearest the new cells, never behind a hold
+   buffer where another branch exists, and not at a register's output root
+   where a branch is nearer.
+5. Move the changed pins to their new cones and remove the gates that no
+   longer drive anything.
+6. Put each new clock gate at the centre of its flops and feed it from the
+   net that feeds the clock pin of a neighbouring existing gate, chosen by
+   its timed arrival on f6's parasitics.
+7. Stitch the 80 new flops into the 16 scan chains, five on each, at the
    chain links nearest to them.
-9. Route incrementally. Only new nets and nets whose pins changed lose their
-   wires.
-10. Repair, fill, extract and stream the GDS.
+8. Size and buffer the new logic with every cell and untouched net of f6
+   held, and place the new cells with every cell of f6 locked.
+9. Time the placed database at SS on placement estimates, with the clock
+   arrivals of the new flops beside those of the existing ones.
+10. Route the changed nets incrementally. Only new nets and nets whose pins
+    changed lose their wires.
+11. Repair on extracted wires with f6's cells locked, then fill, extract and
+    stream the GDS with the finishing steps of the layout.
+
+The project's clock check runs on the final database of the change. Before
+routing the script reports the arrivals on placement estimates, which read
+about 30 ps later than extracted wires for f6's own flops.
 
 The clock pins of f6 arrive at 249.1 to 303.3 ps at SS. A new gate on a
 leaf net of the tree would clock its flops a gate delay after that net, and
 break the skew limit of 80 ps (review finding D1). The net that feeds an
 existing gate's clock pin is balanced for a gate below it, so the new flops
-are clocked at the depth of the existing gated flops.
+are clocked at the depth of the existing gated flops. Among the gates
+within 30 um, the script takes the one whose clock pin arrives nearest
+250 ps, and the new gates are ICGx4. The earliest gate would clock the new
+counters about 40 ps before the queue flops that launch their data, which
+cost the counter paths that much in run e3, and an ICGx2 fed at 255 ps
+clocked them at up to 336 ps in run e4 (``runs/eco.rst``).
 
 The five flops on each chain keep the chains balanced within one flop.
 Every scan flop of the kit inverts, so the data at ``scan_out`` flips on

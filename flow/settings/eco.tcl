@@ -1,16 +1,19 @@
 # ECO settings
 
-# Clock gate of the new registers, the size of the error counters' gates
-set eco_clock_gate_cell ICGx2_ASAP7_75t_SL
+# Clock gate of the new registers. An ICGx2 took about 77 ps to clock 16
+# counter flops spread over its rows (run e3), so a stronger gate keeps
+# them inside the window of the existing flops.
+set eco_clock_gate_cell ICGx4_ASAP7_75t_SL
 
 # Existing clock gates within this distance, in um, may feed a new gate's
 # clock pin. The one whose clock pin arrives nearest the target, in ps at
 # SS, is taken. The existing gates' clock pins arrive at 225 to 262 ps and
-# their flops at 249 to 303 ps, so a new gate fed at about 255 ps clocks
+# their flops at 249 to 303 ps, so a new gate fed at about 250 ps clocks
 # its flops near the middle of that window, with the launching flops of
-# its data paths, rather than at its early edge.
+# its data paths, rather than at its early edge. Fed at 255 ps, the ICGx2
+# of run e4 clocked its counters at up to 336 ps.
 set eco_gate_radius 30.0
-set eco_gate_arrival 255.0
+set eco_gate_arrival 250.0
 
 # New scan flops on each chain, which keeps the chains within one flop
 set eco_flops_per_chain 5
