@@ -1,6 +1,7 @@
 # Drop counter ECO on the final database of f6
 
 ECO_NAME := drop_counters
+ECO_BASE := build/$(DESIGN)
 ECO_DESIGN := $(DESIGN)_drops
 ECO_BUILD := build/$(ECO_DESIGN)
 ECO_PATCH_DIR := eco/$(ECO_NAME)
@@ -39,14 +40,17 @@ eco_synth: $(ECO_SOURCE_STAMP)
 	$(MAKE) synth BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
 
 # Parasitics of f6's final database, extracted here, since a clean build
-# has no sign-off parasitics and every sign-off run empties its folder
-ECO_START := $(RESULTS_DIR)/final.odb
+# has no sign-off parasitics and every sign-off run empties its folder.
+# f6 is named by its own folder, so that a call of make for another folder
+# (the views and checks of the change) never reaches f6's stages.
+ECO_BASE_STAMP := $(ECO_BASE)/stamps/final.$(FINAL_HASH)
+ECO_START := $(ECO_BASE)/final.odb
 ECO_START_SPEF := $(ECO_BUILD)/start.spef
 ECO_SPEF_STAMP := $(ECO_STAMP_DIR)/eco_parasitics.$(FINAL_HASH)
 
 eco_parasitics: $(ECO_SPEF_STAMP)
 
-$(ECO_SPEF_STAMP): | $(FINAL_STAMP) $(ECO_STAMP_DIR)
+$(ECO_SPEF_STAMP): | $(ECO_BASE_STAMP) $(ECO_STAMP_DIR)
 	rm -f $(ECO_STAMP_DIR)/eco_parasitics.*
 	CHECK_DATABASE=$(ECO_START) CHECK_SPEF=$(ECO_START_SPEF) $(PNR_RUN) scripts/extract_parasitics.tcl \
 	  2>&1 | tee $(ECO_LOG_DIR)/start_parasitics.log
@@ -65,12 +69,12 @@ ECO_PATCH_STAMP := $(ECO_STAMP_DIR)/eco_patch.$(ECO_PATCH_HASH)
 
 eco_patch: $(ECO_PATCH_STAMP)
 
-$(ECO_PATCH_STAMP): | $(FINAL_STAMP) $(ECO_SOURCE_STAMP)
+$(ECO_PATCH_STAMP): | $(ECO_BASE_STAMP) $(ECO_SOURCE_STAMP)
 	rm -f $(ECO_STAMP_DIR)/eco_patch.* $(ECO_STAMP_DIR)/eco_place.*
 	$(MAKE) eco_synth
 	mkdir -p $$(readlink -m $(ECO_DIR))
-	$(PYTHON_EXE) scripts/eco_patch.py --new $(ECO_BUILD)/synth.v --old $(RESULTS_DIR)/synth.v \
-	  --routed $(RESULTS_DIR)/final.v --routed-def $(RESULTS_DIR)/final.def --top $(DESIGN) \
+	$(PYTHON_EXE) scripts/eco_patch.py --new $(ECO_BUILD)/synth.v --old $(ECO_BASE)/synth.v \
+	  --routed $(ECO_BASE)/final.v --routed-def $(ECO_BASE)/final.def --top $(DESIGN) \
 	  --lef $(SC_LEF_FILES) $(MACRO_LEF_FILES) --ignore-port scan_out --changed '$(ECO_CHANGED)' \
 	  --out $(ECO_PATCH) --report $(ECO_DIR)/patch.rpt 2>&1 | tee $(ECO_LOG_DIR)/eco_patch.log
 	touch $@
@@ -135,14 +139,15 @@ eco_check_floorplan: $(ECO_FINAL_STAMP)
 	FLOORPLAN_DATABASE=$(ECO_BUILD)/final.odb RESULTS_DIR=$(ECO_BUILD) $(PNR_RUN) scripts/check_floorplan.tcl \
 	  2>&1 | tee $(ECO_LOG_DIR)/check_floorplan.log
 
-# Hand-off views of the changed layout
+# Hand-off views of the changed layout. They follow its final database,
+# a file that the call for the change's folder has no rule for.
 eco_views: $(ECO_FINAL_STAMP)
-	$(MAKE) views BUILD_DIR=$(ECO_BUILD) VIEW_STAMP=$(ECO_FINAL_STAMP)
+	$(MAKE) views BUILD_DIR=$(ECO_BUILD) VIEW_STAMP=$(ECO_BUILD)/final.odb
 
 # Layout picture of the change, its new cells in a class of their own
 .PHONY: eco_picture
 eco_picture: $(ECO_FINAL_STAMP)
-	$(PICTURE_PYTHON) scripts/layout_picture.py $(ECO_BUILD)/final.def --start $(RESULTS_DIR)/final.def \
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(ECO_BUILD)/final.def --start $(ECO_BASE)/final.def \
 	  --lef $(SC_LEF_FILES) $(MACRO_LEF_FILES) --out doc/layout_drops.png
 
 # The sign-off's checks of the patched copy, and its collision testbench
