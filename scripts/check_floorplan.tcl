@@ -312,7 +312,10 @@ proc driver_of {net} {
     if {[$inst findITerm SI] ne "NULL"} {
       return [list flop $inst]
     }
-    if {[[$inst getMaster] getName] eq $::scan_lockup_cell} {
+    # The layout may resize a lockup latch after placement, so a final
+    # database can hold another drive strength of the same latch
+    set lockup_kind [regsub {x[0-9p]+_} $::scan_lockup_cell {x*_}]
+    if {[string match $lockup_kind [[$inst getMaster] getName]] && [string match scan_lockup_* [$inst getName]]} {
       set ::lockup_seen 1
       set net [[$inst findITerm D] getNet]
       continue
