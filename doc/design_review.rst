@@ -404,7 +404,8 @@ the routed database of f6 (specification, Drop counters). D1 to D5 are the
 faults found in a review of the patch ``eco/drop_counters/rtl.patch`` and of
 the ECO's method, each with the fix that the specification now holds. The
 counters count overflow drops only, so B7 stays open for the credits of
-messages dropped for an error. None of the covering runs has been made yet.
+messages dropped for an error. The covering runs are the ECO runs e1 to e5
+(``runs/eco.rst``) and the sign-off run s13 (``runs/signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -424,8 +425,10 @@ messages dropped for an error. None of the covering runs has been made yet.
      - Each new gate takes the net that feeds the clock pin of a
        neighbouring existing clock gate, chosen by its timed arrival, so its
        flops are clocked at the depth of the existing gated flops.
-     - clock check on the placed and on the final ECO database
-     - not yet run
+     - clock arrivals on the placed ECO database (placement estimates),
+       clock check on the final ECO database
+     - pass in e5 and s13, 305.7 ps and 56.5 ps skew; run e4, fed late
+       through ICGx2 gates, had 87.2 ps
    * - D2
      - The drop count is taken as the hit total less ``kept_count``, or
        ``kept_count`` is registered beside the hit total. Either loads the
@@ -439,7 +442,8 @@ messages dropped for an error. None of the covering runs has been made yet.
        behind eight clock gates.
      - patched bench runs, and the timing of the ECO in ``runs/eco.rst``
        and in its sign-off run
-     - not yet run
+     - pass, 12 runs in CI on ad4b0c3; e5 +17.4 ps in the flow; sign-off
+       in s13
    * - D3
      - The ECO reads a parasitics file of f6 that a clean build does not
        make, so an ECO run from a clean checkout lacks it.
@@ -449,7 +453,8 @@ messages dropped for an error. None of the covering runs has been made yet.
        ``build/ribble_flp_drops/``, and needs no other file of f6.
      - ECO run record ``runs/eco.rst``, ECO sign-off run from a clean
        checkout
-     - not yet run
+     - e1 to e5 read only their own extraction; no run has yet rebuilt
+       the ECO from an empty build folder
    * - D4
      - A goal that bounds the rerouted nets needs their count, which is
        known only after the first ECO run. Set before it, the bound is a
@@ -458,7 +463,8 @@ messages dropped for an error. None of the covering runs has been made yet.
      - nets_rerouted is recorded without a bound. cells_added is bounded at
        1.5 times the predicted count and cells_moved at 0.
      - ECO sign-off run (goals), ECO run record ``runs/eco.rst``
-     - not yet run
+     - pass in e5: 1,969 cells added (at most 2,200), 0 moved, 4,432 nets
+       rerouted
    * - D5
      - The added flops change the scan view at the chip. Registering both
        the hit total and ``kept_count`` gave 100 flops, which five on each
@@ -471,4 +477,5 @@ messages dropped for an error. None of the covering runs has been made yet.
        polarity of every chain, and the patterns are made again from the
        ECO netlist.
      - scan shift check on the ECO netlist
-     - not yet run
+     - pass in s13: chains 0 to 4 of 1,872 flops as shifted in, 5 to 15
+       of 1,871 inverted

@@ -1081,17 +1081,21 @@ and against the patched RTL.
 Size and figures
 ~~~~~~~~~~~~~~~~
 
-The change was predicted to add [[FIGURE: predicted cells added by the ECO]]
-cells. The table gives the figures of f6 beside those of the ECO run,
-[[FIGURE: ECO run name]], which is recorded in ``runs/eco.rst``.
+Before the first layout run, ``scripts/eco_patch.py`` counted the cells of
+the changed cones on the patched synthesis that f6's synthesis lacks: 1,379
+gates, 80 flops and 8 clock gates, 1,467 cells in all. The configuration
+bounds ``cells_added`` at 2,200, 1.5 times that. The layout adds the
+sizing, buffering and hold repair of the new logic on top. The table gives
+the figures of f6 beside those of the ECO run e5, which is recorded in
+``runs/eco.rst``.
 
 ============================= =================== ==================================================
 Figure                        f6                  Release 1.2
 ============================= =================== ==================================================
-synthesized cells             97,424              97,897 ([[FIGURE: run name of the patched copy's synthesis]])
-cells added by the ECO        \-                  [[FIGURE: cells added in the ECO run]]
-cells removed by the ECO      \-                  [[FIGURE: cells removed in the ECO run]]
-nets rerouted                 \-                  [[FIGURE: nets rerouted in the ECO run]]
+synthesized cells             97,424              97,897 (``make eco_synth``)
+cells added by the ECO        \-                  1,969
+cells removed by the ECO      \-                  281
+nets rerouted                 \-                  4,432
 core_clk insertion delay      303.3 ps            [[FIGURE: core_clk insertion delay after the ECO, SS]]
 core_clk skew                 54.2 ps             [[FIGURE: core_clk skew after the ECO, SS]]
 setup WNS at SS               +29.5 ps (s11)      [[FIGURE: setup WNS at SS after the ECO, and its run]]

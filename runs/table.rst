@@ -38,6 +38,11 @@ g3    global route        +20.7 ps   0          +10.2 ps  63       \-    35,797 
 c6    tree, stopped       \-         \-         \-        \-       \-    \-         97,424           several-messages
 f6    final               +21.9 ps   0          +12.0 ps  56       0     35,652     97,424 / 123,155 several-messages
 f7    final               +21.9 ps   0          +12.0 ps  56       0     35,652     97,424 / 123,155 several-messages
+e1    ECO, detailed route +1.3 ps    0          +8.3 ps   \-       0     \-         97,897           eco
+e2    ECO, final          +15.1 ps   0          +8.5 ps   \-       0     35,852     97,897 / 124,880 eco
+e3    ECO, final          +1.1 ps    0          +8.5 ps   \-       0     35,849     97,897           eco
+e4    ECO, final          +12.5 ps   0          +8.3 ps   \-       0     35,853     97,897           eco
+e5    ECO, final          +17.4 ps   0          +9.9 ps   \-       0     35,849     97,897 / 124,843 eco
 ===== =================== ========== ========== ========= ======== ===== ========== ================ ==============
 
 Runs p1 and p2 give utilization after detailed placement in place of the
@@ -73,3 +78,9 @@ SIGNOFF PASS in four modes, rebuilt f6 again from clean checkouts with the
 same DEF and netlist (``signoff.rst``). On the same build, the release run
 s10 was stopped without a verdict, and the release run s11 and run s12,
 with a new bench, gave SIGNOFF PASS.
+
+On 2026-12-22 the drop counters of release 1.2 were added by a functional
+ECO on the final database of f6, in runs e1 to e5 (``eco.rst``). Their
+cells give the patched synthesis and, where the frozen check counted them,
+the final netlist without taps and fill. Their incremental global routes
+report no overflow figure of their own. e5 is the layout of release 1.2.
