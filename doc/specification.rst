@@ -1096,7 +1096,7 @@ synthesized cells             97,424              97,897 (``make eco_synth``)
 cells added by the ECO        \-                  1,969
 cells removed by the ECO      \-                  281
 nets rerouted                 \-                  4,432
-core_clk insertion delay      303.3 ps            [[FIGURE: core_clk insertion delay after the ECO, SS]]
-core_clk skew                 54.2 ps             [[FIGURE: core_clk skew after the ECO, SS]]
+core_clk insertion delay      303.3 ps            305.7 ps (s13)
+core_clk skew                 54.2 ps             56.5 ps (s13)
 setup WNS at SS               +29.5 ps (s11)      [[FIGURE: setup WNS at SS after the ECO, and its run]]
 ============================= =================== ==================================================

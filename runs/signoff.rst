@@ -492,3 +492,65 @@ item for item, the 15 recorded figures left ``runs/signoff.csv`` unchanged,
 and the IR drop, DRC and LVS results are those of s9. Mutants: 29 of 30
 (96.7%) and 19 of 20 in control logic (95%); coverage 634 of 634 lines and
 259 of 261 branches.
+
+s13: both configurations side by side, stopped
+----------------------------------------------
+
+Run s13 is ``make signoff`` at commit b3ea781 in the build of f6 and of
+the drop counter ECO's run e5, which signs off f6 and the change side by
+side with six jobs each. A first attempt at commit ad4b0c3 was stopped
+after 17 minutes: ``make eco_views`` called make for the change's folder,
+where the order-only chain of the change's stamps reached a stamp of f6
+that the folder lacked, and f6's flow began to run there from synthesis.
+It overwrote the change's synthesized netlist, which was remade, and none
+of its other results. Commit b3ea781 names f6's folder and stamp directly
+in the change's rules.
+
+The second attempt wrote the views of f6 and of the change and ran the
+project's checks on both databases. Every check passed on both but the
+floorplan and scan check of the change, which broke chain 15 at its
+lockup latch (``check: FAIL  16 chains run from scan_in to scan_out
+(broken: 15)``). f6's repair had resized ``scan_lockup_15`` from DLLx1 to
+DLLx2, and the check had only met the placed database before, where the
+latch is still DLLx1. Commit de1bde9 takes any drive strength of the latch,
+and ``make eco_check_floorplan`` then passed on e5.
+
+The two sign-off runs then started together. Memory rose to 39 of the
+machine's 47 GB within minutes, and the kernel stopped the change's run
+(``Out of memory: Killed process 6562 (python3) ... anon-rss:11475628kB``)
+after lock, size, placement, design, structure, grid, bench and coverage
+had passed. f6's run went on alone and passed 14 checks (among them equiv,
+rtl, crossings, lvs, power and macros) before it was stopped after 57
+minutes, to give the machine to the change's run. The two configurations
+do not fit side by side on this machine, so ``make signoff`` now runs them
+one after the other. f6's layout, constraints, bench and sign-off
+configuration are those of run s12, which gave SIGNOFF PASS.
+
+The project's checks in s13, on f6 and on the change (e5):
+
+=============================== ================== ==========================
+Check                           f6                 e5
+=============================== ================== ==========================
+equivalence with the RTL        PASS               PASS
+scan shift, 16 chains           1,866 and 1,867    1,871 and 1,872 flops
+                                flops, PASS        PASS
+four-state reset, RTL and final PASS               PASS
+memory test on the netlist      PASS               PASS
+core_clk insertion, limit 350   303.3 ps           305.7 ps
+core_clk skew, limit 80         54.2 ps            56.5 ps
+SLVT share, limit 28%           1.5%               2.1%
+gated flops, limit 92%          98.3% of 29,868    98.3% of 29,948
+idle power at SS, limit 15%     12.1%              12.3% (5.44 of 44.2 mW)
+quarter power at SS, limit 40%  35.0%              35.1% (15.5 mW)
+floorplan and scan              PASS               PASS after de1bde9
+=============================== ================== ==========================
+
+e6: the change rebuilt from an empty build folder
+-------------------------------------------------
+
+In a clean clone of commit 7fef296 with ``build/`` linked to an empty
+folder, ``make eco`` rebuilt f6 and then the change, reading only its own
+extraction of f6's final database (review finding D3). f6's synthesized
+netlist, final DEF and final netlist, and the change's synthesized
+netlist, patch, final DEF and final netlist came out byte for byte equal to
+those of f6 and e5, in 13 minutes.
