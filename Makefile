@@ -192,12 +192,12 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 include eco.mk
 
 # Build every level to GDS, f6 and the drop counter ECO on it, run the
-# project's checks on both and the whole sign-off of both configurations
-# side by side with the jobs split between them, and record their figures.
-# It takes long and much memory: run one at a time.
+# project's checks on both and the whole sign-off of both configurations,
+# and record their figures. The two runs side by side needed more than the
+# machine's 47 GB in run s13, so they run one after the other. It takes
+# long and much memory: run one at a time.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_HALF = $(shell echo $$(( $(SIGNOFF_JOBS) / 2 )))
 signoff: $(FINAL_STAMP) $(ECO_FINAL_STAMP)
 	$(PYTHON_EXE) scripts/bump_sources.py --check $(RESULTS_DIR)/final.def signoff/$(DESIGN).sources.toml
 	$(PYTHON_EXE) scripts/bump_sources.py --check $(ECO_BUILD)/final.def signoff/$(DESIGN).sources.toml
@@ -205,13 +205,10 @@ signoff: $(FINAL_STAMP) $(ECO_FINAL_STAMP)
 	$(MAKE) eco_views
 	checks=0; $(MAKE) -k -j 2 checks check_floorplan eco_checks eco_check_floorplan 2>&1 | \
 	  tee $(LOG_DIR)/checks.log || checks=$$?; \
-	  $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_HALF) $(SIGNOFF_FLAGS) > $(LOG_DIR)/signoff.log 2>&1 & \
-	  base=$$!; \
-	  $(SIGNOFF) run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_HALF) $(SIGNOFF_FLAGS) > $(ECO_LOG_DIR)/signoff.log 2>&1 & \
-	  change=$$!; \
-	  base_status=0; wait $$base || base_status=$$?; \
-	  change_status=0; wait $$change || change_status=$$?; \
-	  tail -3 $(LOG_DIR)/signoff.log $(ECO_LOG_DIR)/signoff.log; \
+	  base_status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | \
+	  tee $(LOG_DIR)/signoff.log || base_status=$$?; \
+	  change_status=0; $(SIGNOFF) run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | \
+	  tee $(ECO_LOG_DIR)/signoff.log || change_status=$$?; \
 	  test $$checks -eq 0 || { echo "signoff: the project's checks failed, see $(LOG_DIR)/checks.log"; exit 1; }; \
 	  test $$base_status -eq 0 -a $$change_status -eq 0
 
