@@ -442,8 +442,8 @@ messages dropped for an error. The covering runs are the ECO runs e1 to e5
        behind eight clock gates.
      - patched bench runs, and the timing of the ECO in ``runs/eco.rst``
        and in its sign-off run
-     - pass, 12 runs in CI on ad4b0c3; e5 +17.4 ps in the flow; sign-off
-       in s13
+     - pass, 12 runs in CI on ad4b0c3 and in s14; setup +24.4 ps at SS in
+       s14 (f6: +29.5 ps), on f6's own path
    * - D3
      - The ECO reads a parasitics file of f6 that a clean build does not
        make, so an ECO run from a clean checkout lacks it.
@@ -453,8 +453,8 @@ messages dropped for an error. The covering runs are the ECO runs e1 to e5
        ``build/ribble_flp_drops/``, and needs no other file of f6.
      - ECO run record ``runs/eco.rst``, ECO sign-off run from a clean
        checkout
-     - e1 to e5 read only their own extraction; no run has yet rebuilt
-       the ECO from an empty build folder
+     - pass in e6: ``make eco`` from an empty build folder gave the DEF and
+       netlists of f6 and e5
    * - D4
      - A goal that bounds the rerouted nets needs their count, which is
        known only after the first ECO run. Set before it, the bound is a
@@ -463,8 +463,8 @@ messages dropped for an error. The covering runs are the ECO runs e1 to e5
      - nets_rerouted is recorded without a bound. cells_added is bounded at
        1.5 times the predicted count and cells_moved at 0.
      - ECO sign-off run (goals), ECO run record ``runs/eco.rst``
-     - pass in e5: 1,969 cells added (at most 2,200), 0 moved, 4,432 nets
-       rerouted
+     - pass in e5 and s14: 1,969 cells added (at most 2,200), 0 moved,
+       4,432 nets rerouted
    * - D5
      - The added flops change the scan view at the chip. Registering both
        the hit total and ``kept_count`` gave 100 flops, which five on each

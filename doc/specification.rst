@@ -1098,5 +1098,5 @@ cells removed by the ECO      \-                  281
 nets rerouted                 \-                  4,432
 core_clk insertion delay      303.3 ps            305.7 ps (s13)
 core_clk skew                 54.2 ps             56.5 ps (s13)
-setup WNS at SS               +29.5 ps (s11)      [[FIGURE: setup WNS at SS after the ECO, and its run]]
+setup WNS at SS               +29.5 ps (s11)      +24.4 ps (s14)
 ============================= =================== ==================================================

@@ -554,3 +554,49 @@ extraction of f6's final database (review finding D3). f6's synthesized
 netlist, final DEF and final netlist, and the change's synthesized
 netlist, patch, final DEF and final netlist came out byte for byte equal to
 those of f6 and e5, in 13 minutes.
+
+s14: the change alone, SIGNOFF PASS
+-----------------------------------
+
+Run s14 is the whole sign-off of the change's configuration alone on the
+machine, ``signoff run signoff/ribble_flp_drops.toml -j 12 --record``, at
+commit 7fef296 on layout e5 and the views and checks of s13. It took 129
+minutes::
+
+    PASS  mutants      2 of 2 items passed, 732 s
+    PASS  frozen       7 of 7 items passed, 1068 s
+    PASS  equiv        6 of 6 items passed, 1234 s
+    PASS  drc          3 of 3 items passed, 3004 s
+    PASS  lvs          7 of 7 items passed, 3080 s
+    PASS  ir           2 of 2 items passed, 3670 s
+    PASS  slack        84 of 84 items passed, 3923 s
+    PASS  routing      6 of 6 items passed, 7623 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ribble_flp_drops: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The slack items at their worst corner, against f6's in s9:
+
+================ =========================================== =========== ===========
+Item             Path in s14                                 s14         f6 (s9)
+================ =========================================== =========== ===========
+setup, func, SS  ``u_crossbar.g_lane_register[1]``           +24.4 ps    +29.5 ps
+                 ``.held_record[79]`` to
+                 ``u_queue_0.record_allocate_ptr[6]``
+setup, shift, SS ``ring_in_data[63]`` to                     +4,362.2 ps +4,360.9 ps
+                 ``u_ring_node.buffer_word[54]``
+recovery, SS     ``core_rst_n`` to ``u_core_reset.stage2``   +702.0 ps   +702.2 ps
+hold, func, FF   ``u_queue_2.g_record[6].held[25]`` to       +9.3 ps     +11.8 ps
+                 ``u_queue_2.g_record[86].held[25]/SI``
+hold, shift, FF  ``beat_valid`` to ``u_framer.input_valid``  +8.1 ps     +11.8 ps
+================ =========================================== =========== ===========
+
+The worst setup path is f6's own, 5.1 ps worse than in f6, since the hit
+registers' cones load the crossbar's record nets; no new path is the worst
+of any group. IR drop: VDD 1.62%, VSS 1.93%. DRC: 0 violations of the 258
+rules in the windows run. LVS: 0 shorts and 0 of 128,011 nets open.
+Frozen: 1,969 cells added (at most 2,200), 281 removed, 0 resized, 0 moved,
+4,432 nets rerouted. Mutants on the patched copy: 29 of 30 and 19 of 20,
+the survivors 27 and 106 of release 1.1's reasons. Coverage: 650 of 650
+lines and 265 of 267 branches. The ``make release`` run of the change's
+configuration, which follows this record, has not been made.
