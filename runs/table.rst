@@ -84,3 +84,7 @@ ECO on the final database of f6, in runs e1 to e5 (``eco.rst``). Their
 cells give the patched synthesis and, where the frozen check counted them,
 the final netlist without taps and fill. Their incremental global routes
 report no overflow figure of their own. e5 is the layout of release 1.2.
+Run e6 rebuilt f6 and e5 from an empty build folder with the same DEF and
+netlists. The whole run s13 of both configurations side by side was
+stopped (one killed for memory), and s14 signed off the change alone with
+SIGNOFF PASS (``signoff.rst``).
