@@ -131,7 +131,7 @@ ECO_CHECK_VARS = BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
   CHECKS_DIR=$(ECO_BUILD)/checks \
   BENCH_SOURCES="$(ECO_SOURCE_DIR)/model/flp_model_pkg.sv $(ECO_SOURCE_DIR)/tb/ribble_flp_tb.sv"
 
-.PHONY: eco_checks eco_check_floorplan eco_views
+.PHONY: eco_checks eco_check_floorplan eco_views eco_compare_views
 eco_checks: $(ECO_FINAL_STAMP)
 	$(MAKE) -k checks $(ECO_CHECK_VARS)
 
@@ -143,6 +143,12 @@ eco_check_floorplan: $(ECO_FINAL_STAMP)
 # a file that the call for the change's folder has no rule for.
 eco_views: $(ECO_FINAL_STAMP)
 	$(MAKE) views BUILD_DIR=$(ECO_BUILD) VIEW_STAMP=$(ECO_BUILD)/final.odb
+	test -s $(ECO_BUILD)/views/$(DESIGN).ss.lib
+
+# Port paths of the change's timing models beside those of its routed
+# block, into build/ribble_flp_drops/views/compare.rpt
+eco_compare_views: $(ECO_FINAL_STAMP)
+	$(MAKE) compare_views BUILD_DIR=$(ECO_BUILD) VIEW_STAMP=$(ECO_BUILD)/final.odb
 
 # Layout picture of the change, its new cells in a class of their own
 .PHONY: eco_picture

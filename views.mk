@@ -1,6 +1,9 @@
 # Hand-off views of the final layout
 
-VIEWS_DIR ?= $(BUILD_DIR)/views
+# The folder follows the build folder given to each call of make. It is
+# exported to the view sessions, so a '?=' here would let a call for the
+# change's build folder inherit f6's folder from the calling make.
+VIEWS_DIR := $(BUILD_DIR)/views
 
 # The final layout that the views are written from, f6's unless given
 VIEW_STAMP ?= $(FINAL_STAMP)
