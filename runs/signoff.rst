@@ -599,4 +599,44 @@ Frozen: 1,969 cells added (at most 2,200), 281 removed, 0 resized, 0 moved,
 4,432 nets rerouted. Mutants on the patched copy: 29 of 30 and 19 of 20,
 the survivors 27 and 106 of release 1.1's reasons. Coverage: 650 of 650
 lines and 265 of 267 branches. The ``make release`` run of the change's
-configuration, which follows this record, has not been made.
+configuration followed this record as run s15.
+
+s15: the release run of release 1.2, SIGNOFF PASS
+-------------------------------------------------
+
+Run s15 is ``make release``, that is ``signoff run
+signoff/ribble_flp_drops.toml -j 12 --release``, at commit fdb7159 on
+layout e5, alone on the machine, after the record of s14 was committed. It
+took 137 minutes and ended::
+
+    SIGNOFF PASS ribble_flp_drops: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its record check passed 17 of 17 items: every figure that it compared with
+the rows ``ribble_flp_drops`` of ``signoff.csv`` was equal to that of s14.
+The goals passed 5 of 5, and the report was marked as a release run. The
+checks ended at these times, in seconds from the start: design 310,
+mutants 698, frozen 1,087, equiv 1,191, gatesim 1,549, rtl 2,422, lvs
+2,721, drc 2,812, slack 3,583, ir 3,978, exceptions 7,546, sdc 7,554 and
+routing 8,175. The run's memory peaked at 37.9 GB, about 18 minutes in.
+
+Its figures are those of s14: setup +24.4 ps in func and bist and
+recovery +702.0 ps at SS, hold +8.1 ps in shift and capture and +9.3 ps
+in func and bist at FF, IR drop 1.93% (13.51 mV, VSS), 0 DRC violations in
+the 138 of 690 windows run, 0 LVS errors, and in the frozen check 1,969
+cells added, 281 removed, 0 resized, 0 moved and 4,432 nets rerouted. The
+mutants caught were 29 of 30 and 19 of 20 (survivors 27 and 106), and the
+coverage 100% of lines and 99.25% of branches. The sign-off's clock skew
+was 26.5 ps.
+
+The rtl check, the comparison of the final netlist with the patched RTL,
+passed with the note that it is not a full proof: 34 of its 92,908
+compare points, bits of ``u_config.g_drop_counter[*].count``, rest on
+random cycles (20,000 in the note) and not on a proof. s14 gave the same
+note. The equiv check, against the synthesized netlist, in which an
+undecided point fails, passed. The
+README lists it as an open item.
+
+The run's log and report were in the build folder of the machine that ran
+it, which was replaced before they were committed; the figures above were
+read from them when the run ended. The equality with s14's committed rows
+is what the record check itself compared.

@@ -87,4 +87,5 @@ report no overflow figure of their own. e5 is the layout of release 1.2.
 Run e6 rebuilt f6 and e5 from an empty build folder with the same DEF and
 netlists. The whole run s13 of both configurations side by side was
 stopped (one killed for memory), and s14 signed off the change alone with
-SIGNOFF PASS (``signoff.rst``).
+SIGNOFF PASS (``signoff.rst``). The release run s15 (``make release``) on
+the same build gave SIGNOFF PASS with the figures of s14.
