@@ -508,8 +508,10 @@ models' delay arcs leave out the block's 5% derates, so you apply them at the
 top (late 1.05, early 0.95). The models also leave out the exceptions that
 are given with ``-through`` or ``-to``, so the paths under those bounds may
 look tighter than they are. ``make compare_views`` times port paths of each
-model against the routed block at the same corner, and on the views of the
-f6 layout the two agreed within 0.6 ps.
+model against the routed block at the same corner (``make
+eco_compare_views`` for the views of release 1.2). On the views of the f6
+layout and on those of release 1.2 (run v2, ``runs/views.rst``) the two
+agreed within 0.6 ps.
 
 The SRAM macros are the kit's ``fakeram7`` models, which have no layout.
 They are empty cells in the GDS, and their timing is a typical view only,

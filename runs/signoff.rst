@@ -640,3 +640,16 @@ The run's log and report were in the build folder of the machine that ran
 it, which was replaced before they were committed; the figures above were
 read from them when the run ended. The equality with s14's committed rows
 is what the record check itself compared.
+
+e7: f6 and the change rebuilt on a new machine
+----------------------------------------------
+
+The build folder of s15 was lost when the machine was replaced. On the new
+machine, with ``build/`` a link to an empty folder, ``make eco`` at commit
+240ecd0 (the sources of fdb7159 with the views folder fix) rebuilt f6 in
+11 minutes to the same final DEF and netlist as s8 and s9 (MD5
+``f056c986...`` and ``48d53a5a...``), and then the change in 4 minutes
+(final DEF MD5 ``b25e0218...``, final netlist ``bc8fe13b...``; no MD5 of
+e5 was written down before, so the equality with e5 rests on the figures
+of the frozen and record checks of the run that follows). Run v2 wrote the
+change's views from this build (``views.rst``).

@@ -88,4 +88,7 @@ Run e6 rebuilt f6 and e5 from an empty build folder with the same DEF and
 netlists. The whole run s13 of both configurations side by side was
 stopped (one killed for memory), and s14 signed off the change alone with
 SIGNOFF PASS (``signoff.rst``). The release run s15 (``make release``) on
-the same build gave SIGNOFF PASS with the figures of s14.
+the same build gave SIGNOFF PASS with the figures of s14. Run e7 rebuilt
+f6, with its DEF and netlist of s8, and the change on a new machine, and
+run v2 wrote and compared the change's views from it, the first views of
+release 1.2 (``views.rst``).

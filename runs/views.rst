@@ -76,3 +76,51 @@ Not checked
 
 The views were not read by another router or a chip-level timer beyond the
 fresh ``openroad`` sessions above.
+
+
+Hand-off views of release 1.2
+=============================
+
+Run v2 wrote the views of the change's layout, e5 as rebuilt by run e7,
+with ``make eco_views`` and ``make eco_compare_views`` at commit 240ecd0,
+with four threads, into ``build/ribble_flp_drops/views``. Before that
+commit ``make eco_views`` read the views folder from the calling make, found
+f6's views in ``build/ribble_flp/views`` up to date and wrote nothing, so
+the change's views claimed in run s13 were f6's. The folder now follows the
+build folder of each call, and ``make eco_views`` fails without the
+change's SS model. v2's SPEF files are 260,345,483 bytes each, against
+255,333,924 for f6's, and read the change's final database.
+
+Every check passed: the abstract is 292.464 by 226.800 um, the size of the
+final DEF, with 1,272 pins as in the DEF, ``VDD`` and ``VSS`` on M8 and M9
+(21 M8 straps each) and obstructions over M1 to M7; the pin order holds
+1,270 pins (514 west, 584 east, 132 north, 40 south) on the edges and
+layers of ``flow/pins.tcl``, in order, as for f6; each of the four SDC files
+read back against the change's ``final.v`` with 2 clocks, 607 inputs and
+663 outputs. The extraction finished 127,997 nets a corner.
+
+Port paths of each model and of the routed block with the same SPEF and
+SDC, from ``build/ribble_flp_drops/views/compare.rpt``, slack in ps, block
+/ model:
+
+====================== ====== =================== =================== ===================
+Path                   Check  SS                  TT                  FF
+====================== ====== =================== =================== ===================
+from beat_data[7]      setup  628.1 / 628.1       644.9 / 644.8       648.8 / 648.7
+from beat_data[7]      hold   -155.2 / -155.2     -145.0 / -145.0     -142.5 / -142.5
+from q1_ready          setup  347.4 / 347.0       411.7 / 411.2       445.2 / 444.8
+from q1_ready          hold   -178.4 / -178.1     -157.3 / -156.9     -150.0 / -149.8
+to q1_data[5]          setup  -65.5 / -66.0       76.9 / 76.6         154.6 / 154.3
+to q1_data[5]          hold   446.5 / 446.5       328.3 / 328.3       263.5 / 263.5
+from ring_in_data[3]   setup  5229.9 / 5230.1     5319.3 / 5319.5     5369.1 / 5369.3
+from ring_in_data[3]   hold   -32.2 / -32.5       -38.1 / -38.4       -40.8 / -41.1
+to ring_out_data[3]    setup  5141.4 / 5140.8     5241.5 / 5241.1     5295.5 / 5295.1
+to ring_out_data[3]    hold   245.8 / 246.0       170.7 / 170.8       128.9 / 129.0
+====================== ====== =================== =================== ===================
+
+Model and block agree within 0.6 ps, as for f6. The change moved none of
+these port paths by more than 1.8 ps from f6's (``beat_data[7]`` hold at
+SS, -155.2 against -153.4 ps, the rest within 1.6 ps).
+
+The views of v2 were not read by another router or a chip-level timer
+beyond the fresh sessions of their own checks.
