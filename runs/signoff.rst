@@ -653,3 +653,36 @@ machine, with ``build/`` a link to an empty folder, ``make eco`` at commit
 e5 was written down before, so the equality with e5 rests on the figures
 of the frozen and record checks of the run that follows). Run v2 wrote the
 change's views from this build (``views.rst``).
+
+s16: the release run repeated on the rebuilt layout, SIGNOFF PASS
+-----------------------------------------------------------------
+
+Run s16 is ``make release`` at commit 4b48f38 on the layout that e7
+rebuilt, alone on the machine but for the views of v2 in its first
+minutes. It took 122 minutes and ended::
+
+    PASS  mutants      2 of 2 items passed, 673 s
+    PASS  frozen       7 of 7 items passed, 844 s
+    PASS  equiv        6 of 6 items passed, 971 s
+    PASS  lvs          7 of 7 items passed, 2436 s
+    PASS  rtl          7 of 7 items passed, 2521 s
+    PASS  drc          3 of 3 items passed, 2688 s
+    PASS  slack        84 of 84 items passed, 3467 s
+    PASS  ir           2 of 2 items passed, 4202 s
+    PASS  routing      6 of 6 items passed, 7266 s
+    PASS  sdc          39 of 39 items passed, 7341 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ribble_flp_drops: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its report (``build/signoff/ribble_flp_drops/report.json``, marked as a
+release run) gives the figures of s14 and s15: setup +24.4 ps in func and
+bist and +702.0 ps in shift and capture at SS, hold +8.1 ps in shift and
+capture and +9.3 ps in func and bist at FF, IR drop 1.93% (13.51 mV), 0
+DRC violations, 1,969 cells added, 281 removed, 0 resized, 0 moved and
+4,432 nets rerouted, 96.7% and 95.0% of the mutants caught, 100% of lines
+and 99.25% of branches, and a clock skew of 26.5 ps. The record check
+found its 17 compared figures equal to s14's rows, so the layout that e7
+rebuilt is e5 in every recorded figure. The rtl check gave the same note
+as in s14 and s15 on 34 compare points of the drop counters. The memory
+of the machine peaked at 37.9 GB, 15 minutes in.

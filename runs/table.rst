@@ -91,4 +91,5 @@ SIGNOFF PASS (``signoff.rst``). The release run s15 (``make release``) on
 the same build gave SIGNOFF PASS with the figures of s14. Run e7 rebuilt
 f6, with its DEF and netlist of s8, and the change on a new machine, and
 run v2 wrote and compared the change's views from it, the first views of
-release 1.2 (``views.rst``).
+release 1.2 (``views.rst``). The release run s16 on e7's build gave
+SIGNOFF PASS with the figures of s14 again.
