@@ -256,7 +256,7 @@ check_floorplan: $(PLACE_STAMP)
 	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
 # See the checks fail on inputs that break their rules
-test_checks: test_count_cells test_check_floorplan test_clock_mux test_bump_sources
+test_checks: test_count_cells test_check_floorplan test_clock_mux test_bump_sources test_repair_cells
 
 # See the bump check fail on sources that do not match a small layout
 test_bump_sources:
@@ -278,6 +278,46 @@ test_check_floorplan: $(PLACE_STAMP)
 	! CHECK_SETTINGS=tests/cases/check_floorplan_bad_settings.tcl \
 	  $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/test_check_floorplan.log
 	grep -q "check: FAIL" $(LOG_DIR)/test_check_floorplan.log
+
+# Breakdown of the cells that the repair steps added, by step, reason and
+# hold path, with their power from the power check's per-instance reports
+# (make check_power first)
+REPAIR_LEF_FILES = $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES)
+repair_cells_run = records=""; for folder in $(2); do \
+    if ls $$folder/added_*.txt > /dev/null 2>&1; then records="$$records $$folder"; fi; done; \
+  $(PYTHON_EXE) scripts/repair_cells.py --lef $(REPAIR_LEF_FILES) $(1) $${records:+--records $$records}
+
+.PHONY: repair_cells test_repair_cells
+repair_cells: $(FINAL_STAMP)
+	$(call repair_cells_run,--synth $(RESULTS_DIR)/synth.v --stage place=$(RESULTS_DIR)/4_place.def \
+	  cts=$(RESULTS_DIR)/5_cts.def groute=$(RESULTS_DIR)/6_groute.def route=$(RESULTS_DIR)/7_route.def \
+	  --final-def $(RESULTS_DIR)/final.def --netlist $(RESULTS_DIR)/final.v --name $(DESIGN) \
+	  --power-full $(CHECKS_DIR)/power/final/workload_instances.rpt \
+	  --power-idle $(CHECKS_DIR)/power/final/idle_instances.rpt \
+	  --csv $(REPORTS_DIR)/repair_cells.csv --out $(REPORTS_DIR)/repair_cells.rst,$(REPORTS_DIR)) \
+	  2>&1 | tee $(LOG_DIR)/repair_cells.log
+
+# Gap between the flow's hold slack and the sign-off's on the layout that a
+# sign-off run timed, over the worst endpoints of each mode at the fast
+# corner. The flow's hold aim may fall to it.
+HOLD_GAP_SIGNOFF ?= build/signoff/$(DESIGN)
+HOLD_GAP_MODES ?= func shift bist capture
+.PHONY: hold_gap
+hold_gap: THREADS = 4
+hold_gap:
+	$(PYTHON_EXE) scripts/hold_gap.py --design $(HOLD_GAP_SIGNOFF)/layout/final.def \
+	  --timing $(foreach mode,$(HOLD_GAP_MODES),$(mode)=$(HOLD_GAP_SIGNOFF)/timing/$(mode)/FF/sta.tsv) \
+	  --work $(HOLD_GAP_SIGNOFF)-hold_gap --command '$(PNR_RUN)' 2>&1 | tee $(LOG_DIR)/hold_gap.log
+
+# See the breakdown fail on a cell that falls in no class
+test_repair_cells:
+	$(PYTHON_EXE) scripts/repair_cells.py --lef $(SC_LEF_FILES) --synth tests/cases/repair_cells_synth.v \
+	  --stage cts=tests/cases/repair_cells_good.def --final-def tests/cases/repair_cells_good.def \
+	  --netlist tests/cases/repair_cells_good.v --name good
+	! $(PYTHON_EXE) scripts/repair_cells.py --lef $(SC_LEF_FILES) --synth tests/cases/repair_cells_synth.v \
+	  --stage cts=tests/cases/repair_cells_bad.def --final-def tests/cases/repair_cells_bad.def \
+	  --netlist tests/cases/repair_cells_bad.v --name bad | tee $(LOG_DIR)/test_repair_cells.log
+	grep -q "repair cells: FAIL, 1 cells fall in no class" $(LOG_DIR)/test_repair_cells.log
 
 clean_build:
 	rm -rf $$(readlink -m $(BUILD_DIR))

@@ -131,9 +131,14 @@ ECO_CHECK_VARS = BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
   CHECKS_DIR=$(ECO_BUILD)/checks \
   BENCH_SOURCES="$(ECO_SOURCE_DIR)/model/flp_model_pkg.sv $(ECO_SOURCE_DIR)/tb/ribble_flp_tb.sv"
 
-.PHONY: eco_checks eco_check_floorplan eco_views eco_compare_views
+.PHONY: eco_repair_cells eco_checks eco_check_power eco_check_floorplan eco_views eco_compare_views
 eco_checks: $(ECO_FINAL_STAMP)
 	$(MAKE) -k checks $(ECO_CHECK_VARS)
+
+# The power check alone, whose per-instance reports the breakdown of the
+# repair cells reads
+eco_check_power: $(ECO_FINAL_STAMP)
+	$(MAKE) check_power $(ECO_CHECK_VARS)
 
 eco_check_floorplan: $(ECO_FINAL_STAMP)
 	FLOORPLAN_DATABASE=$(ECO_BUILD)/final.odb RESULTS_DIR=$(ECO_BUILD) $(PNR_RUN) scripts/check_floorplan.tcl \
@@ -149,6 +154,17 @@ eco_views: $(ECO_FINAL_STAMP)
 # block, into build/ribble_flp_drops/views/compare.rpt
 eco_compare_views: $(ECO_FINAL_STAMP)
 	$(MAKE) compare_views BUILD_DIR=$(ECO_BUILD) VIEW_STAMP=$(ECO_BUILD)/final.odb
+
+# Breakdown of the change's repair cells, with those of the base layout
+eco_repair_cells: $(ECO_FINAL_STAMP)
+	$(call repair_cells_run,--synth $(RESULTS_DIR)/synth.v $(ECO_BUILD)/synth.v \
+	  --stage place=$(RESULTS_DIR)/4_place.def cts=$(RESULTS_DIR)/5_cts.def groute=$(RESULTS_DIR)/6_groute.def \
+	  route=$(RESULTS_DIR)/7_route.def eco=$(ECO_BUILD)/final.def \
+	  --final-def $(ECO_BUILD)/final.def --netlist $(ECO_BUILD)/final.v --name $(ECO_DESIGN) \
+	  --power-full $(ECO_BUILD)/checks/power/final/workload_instances.rpt \
+	  --power-idle $(ECO_BUILD)/checks/power/final/idle_instances.rpt \
+	  --csv $(ECO_REPORTS_DIR)/repair_cells.csv --out $(ECO_REPORTS_DIR)/repair_cells.rst,$(REPORTS_DIR) $(ECO_REPORTS_DIR)) \
+	  2>&1 | tee $(ECO_LOG_DIR)/repair_cells.log
 
 # Layout picture of the change, its new cells in a class of their own
 .PHONY: eco_picture

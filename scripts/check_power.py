@@ -305,17 +305,18 @@ def main():
         # Report power at both corners with the activity on the extracted design
         report = os.path.join(work, f"{kind}.rpt")
         typical_report = os.path.join(work, f"{kind}_typical.rpt")
-        for stale in (report, typical_report, report + ".annotation"):
+        instances = os.path.join(work, f"{kind}_instances.rpt")
+        for stale in (report, typical_report, report + ".annotation", instances):
             if os.path.exists(stale):
                 os.remove(stale)
         environment = (f"POWER_DESIGN={args.database} POWER_SPEF={args.spef} POWER_SDC={args.sdc} "
                        f"POWER_SAIF={pin_saif} POWER_SCOPE={SCOPE.replace('.', '/')} POWER_REPORT={report} "
-                       f"POWER_TYPICAL_REPORT={typical_report}")
+                       f"POWER_TYPICAL_REPORT={typical_report} POWER_INSTANCES={instances}")
         log = os.path.join(work, f"report_{kind}.log")
         command = f"{environment} {args.power_command} {os.path.join(os.path.dirname(__file__), 'report_power.tcl')}"
         print(f"power: running {command}", flush=True)
         code, _ = runner.run(command, log, args.timeout, lambda line: line.startswith("power:"))
-        if code != 0 or not os.path.isfile(report) or not os.path.isfile(typical_report):
+        if code != 0 or not all(os.path.isfile(path) for path in (report, typical_report, instances)):
             fail(f"the power report of {kind} failed ({code}), see {log}")
         with open(report + ".annotation") as file:
             unannotated = re.search(r"^unannotated\s+(\d+)", file.read(), re.M)

@@ -35,6 +35,11 @@ read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 report_activity_annotation > $::env(POWER_REPORT).annotation
 report_power -scene slow -digits 4 > $::env(POWER_REPORT)
 report_power -scene typical -digits 4 > $::env(POWER_TYPICAL_REPORT)
+# Each instance's power at the slow corner, for the breakdown of the
+# repair cells
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+  report_power -scene slow -digits 4 -instances [get_cells *] > $::env(POWER_INSTANCES)
+}
 puts "power: [exec cat $::env(POWER_REPORT).annotation]"
 puts "power: slow corner\n[exec cat $::env(POWER_REPORT)]"
 puts "power: typical corner\n[exec cat $::env(POWER_TYPICAL_REPORT)]"
