@@ -1100,3 +1100,55 @@ core_clk insertion delay      303.3 ps            305.7 ps (s13)
 core_clk skew                 54.2 ps             56.5 ps (s13)
 setup WNS at SS               +29.5 ps (s11)      +24.4 ps (s14)
 ============================= =================== ==================================================
+
+Repair cells and release 1.3
+----------------------------
+
+Layout f6 holds 123,155 cells for the 97,424 of its synthesis. The script
+``scripts/repair_cells.py`` classes every cell that is neither in the
+synthesized netlist nor a scan twin, clock tree cell, clock gate, tap, tie,
+filler, lockup latch or port buffer by the step that added it, the reason
+and, for hold, the class of the path. On f6 (rebuilt as run e8) it finds
+25,677 repair cells of 2,148 um2, which draw 10.4 of the 43.9 mW of
+full-load standard-cell power at the slow corner (``runs/repair-cells.rst``):
+
+- 8,930 cells (800 um2, 6.7 mW, 15.2% of full load) from the buffering and
+  sizing that timing-driven placement makes on the rough wires of a
+  placement with ideal clocks, and keeps;
+- 7,653 hold cells on scan links, every one on a link between flops on
+  different clock nets, because the chains followed bands of rows and 71% of
+  their links joined flops under different clock gates;
+- 5,146 hold cells on other paths (port inputs 2,095, register to register
+  2,760, SRAM inputs 182, the ring domain 109), which the flow pads to
+  10 ps above the 8 ps hold uncertainty with chains of BUFx2;
+- 3,804 cells of setup repair after the tree and on global routes, and 143
+  of design repair.
+
+Release 1.3 lays out the RTL of f363bba again with each cause removed at its
+source: the chains follow the clock nets (657 of 29,860 steps of the
+serpentine change clock net, against 21,262 links in f6), the hold aim falls
+from 10 ps to the gap measured between the flow's and the sign-off's hold
+slack on f6, hold repair may use the kit's hold cells (HB1xp67 to HB4xp67,
+which the layout's list of weak cells bars elsewhere), and timing-driven
+placement leaves the netlist alone, so that setup is repaired once the tree
+is built. These are the figures predicted before the first layout run of
+the new base. Cells count the final netlist without taps and fill; area and
+power are the sign-off's ``cell_area_um2`` and ``power_mw`` (typical corner,
+SRAMs included), and full-load standard-cell power is the power check's at
+the slow corner.
+
+============================= ============ ========== ============ ============
+Figure                        f6           New base   e5           Change on it
+============================= ============ ========== ============ ============
+repair cells                  25,677       13,500     26,222       14,000
+final cells                   123,155      111,000    124,843      112,700
+cell area (``cell_area_um2``) 21,539.6 um2 20,600 um2 21,736.7 um2 20,800 um2
+power (``power_mw``)          67.99 mW     64.8 mW    67.83 mW     64.7 mW
+full-load standard cells, SS  43.9 mW      41.2 mW    44.2 mW      41.5 mW
+============================= ============ ========== ============ ============
+
+The predicted savings are 7,000 scan hold cells (550 um2), 3,100 other hold
+cells (270 um2, 0.9 mW at SS) and 2,000 cells of placement's buffering
+(150 um2, 1.5 mW at SS), net of what setup repair after the tree adds in
+their place. Both sign-off configurations bound ``cell_area_um2`` and
+``power_mw`` by these figures as goals.

@@ -214,3 +214,15 @@ reason = "scan flops and chains are added after placement; scan_en drives their 
 # at one point on the nearest M9 strap of its net.
 [power]
 mode = "func"
+
+# Release 1.3 lays the block out again with the causes of the repair cells
+# removed, and bounds its cell area and power by the figures predicted
+# before the first layout run (specification, "Repair cells and release
+# 1.3"): f6 had 21,539.6 um2 and 67.99 mW
+[[goal]]
+figure = "cell_area_um2"
+max = 20600
+
+[[goal]]
+figure = "power_mw"
+max = 64.8

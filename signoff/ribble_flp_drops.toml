@@ -282,3 +282,15 @@ max = 0
 # rerouted nets is recorded without a bound
 [[goal]]
 figure = "nets_rerouted"
+
+# Release 1.3 replays the change on the new base layout, and bounds its cell
+# area and power by the figures predicted before the first layout run
+# (specification, "Repair cells and release 1.3"): e5 had 21,736.7 um2 and
+# 67.83 mW
+[[goal]]
+figure = "cell_area_um2"
+max = 20800
+
+[[goal]]
+figure = "power_mw"
+max = 64.7
