@@ -80,7 +80,7 @@ PLACE_INPUTS := $(SETUP_FILES) flow/place.tcl flow/scan.tcl flow/settings/scan.t
 CTS_INPUTS := $(SETUP_FILES) flow/cts.tcl flow/settings/cts.tcl flow/report.tcl flow/macro_clocks.tcl
 GROUTE_INPUTS := $(SETUP_FILES) flow/groute.tcl flow/settings/route.tcl flow/report.tcl \
   flow/settings/cts.tcl flow/macro_clocks.tcl
-ROUTE_INPUTS := $(SETUP_FILES) flow/route.tcl flow/settings/route.tcl flow/report.tcl \
+ROUTE_INPUTS := $(SETUP_FILES) flow/route.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/report.tcl \
   $(PNR_ROUTE_HOOKS)
 FINAL_INPUTS := $(SETUP_FILES) flow/finish.tcl flow/settings/finish.tcl flow/report.tcl \
   flow/route_picture.tcl scripts/gds_merge.py $(PNR_FINISH_HOOKS)
@@ -201,6 +201,7 @@ SIGNOFF_FLAGS ?= --record
 signoff: $(FINAL_STAMP) $(ECO_FINAL_STAMP)
 	$(PYTHON_EXE) scripts/bump_sources.py --check $(RESULTS_DIR)/final.def signoff/$(DESIGN).sources.toml
 	$(PYTHON_EXE) scripts/bump_sources.py --check $(ECO_BUILD)/final.def signoff/$(DESIGN).sources.toml
+	$(frozen_run) --check
 	$(MAKE) views
 	$(MAKE) eco_views
 	checks=0; $(MAKE) -k -j 2 checks check_floorplan eco_checks eco_check_floorplan 2>&1 | \
@@ -216,6 +217,7 @@ signoff: $(FINAL_STAMP) $(ECO_FINAL_STAMP)
 # its figures with the committed runs/signoff.csv, so it follows a make
 # signoff whose record is committed
 release: $(FINAL_STAMP) $(ECO_FINAL_STAMP)
+	$(frozen_run) --check
 	$(SIGNOFF) run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) --release 2>&1 | tee $(ECO_LOG_DIR)/release.log
 
 # Supply bumps of the routed layout for the sign-off IR-drop check
@@ -256,7 +258,8 @@ check_floorplan: $(PLACE_STAMP)
 	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
 # See the checks fail on inputs that break their rules
-test_checks: test_count_cells test_check_floorplan test_clock_mux test_bump_sources test_repair_cells
+test_checks: test_count_cells test_check_floorplan test_clock_mux test_bump_sources test_repair_cells \
+  test_frozen
 
 # See the bump check fail on sources that do not match a small layout
 test_bump_sources:

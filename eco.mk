@@ -155,6 +155,35 @@ eco_views: $(ECO_FINAL_STAMP)
 eco_compare_views: $(ECO_FINAL_STAMP)
 	$(MAKE) compare_views BUILD_DIR=$(ECO_BUILD) VIEW_STAMP=$(ECO_BUILD)/final.odb
 
+# The frozen table of the change's sign-off configuration, from the gates
+# that its placement removed, which take new names on each base layout.
+# make eco_frozen writes it for a commit; the sign-off targets check it.
+ECO_FROZEN := signoff/$(ECO_DESIGN).frozen.toml
+ECO_FROZEN_NEW := u_config.g_drop_counter* u_queue_*.hit_held* u_queue_*.u_hit_gate.u_icg
+frozen_run = $(PYTHON_EXE) scripts/frozen_exceptions.py --removed $(ECO_DIR)/removed.txt \
+  --start $(ECO_BASE)/final.def --keep ports pins pin_order outline placement clock_tree \
+  --reason "the new flops and clock gates join the clock tree, and the old answer decode's gates that drive nothing after the patch are removed" \
+  --new $(foreach pattern,$(ECO_FROZEN_NEW),'$(pattern)') --out $(ECO_FROZEN)
+
+.PHONY: eco_frozen eco_check_frozen test_frozen
+eco_frozen: $(ECO_FINAL_STAMP)
+	$(frozen_run)
+
+eco_check_frozen: $(ECO_FINAL_STAMP)
+	$(frozen_run) --check
+
+# See the check fail on a list that is not the committed table's
+test_frozen:
+	! $(PYTHON_EXE) scripts/frozen_exceptions.py --removed tests/cases/frozen_removed_bad.txt \
+	  --start $(ECO_BASE)/final.def --keep ports --reason test --new 'u_config.g_drop_counter*' --out $(ECO_FROZEN) --check
+
+# The chain table of the integration notes, from the chains that the scan
+# shift check traced on the change's final netlist (make eco_checks first)
+.PHONY: eco_chain_table
+eco_chain_table:
+	$(PYTHON_EXE) scripts/chain_table.py $(ECO_BUILD)/checks/scan/final/chains.txt \
+	  --source "the scan shift check of the change's final netlist" --out doc/scan_chains.rst
+
 # Breakdown of the change's repair cells, with those of the base layout
 eco_repair_cells: $(ECO_FINAL_STAMP)
 	$(call repair_cells_run,--synth $(RESULTS_DIR)/synth.v $(ECO_BUILD)/synth.v \

@@ -52,8 +52,12 @@ set_propagated_clock [all_clocks]
 report_stage cts_tree
 
 # Repair setup at the slow corner and hold at both, and legalize
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+record_added cts setup {
+  repair_timing -setup -setup_margin $setup_margin
+}
+record_added cts hold {
+  repair_hold_with_cells $hold_margin
+}
 detailed_placement
 check_placement -verbose
 

@@ -406,8 +406,12 @@ foreach net [$block getNets] {
 puts "eco: $kept_nets nets and [dict size $start_insts] cells of the start held"
 set before_repair [llength [$block getInsts]]
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+record_added eco design {
+  repair_design
+}
+record_added eco setup {
+  repair_timing -setup -setup_margin $setup_margin {*}$eco_setup_repair_options
+}
 puts "eco: [expr {[llength [$block getInsts]] - $before_repair}] cells added by repair"
 foreach inst [$block getInsts] {
   if {![dict exists $start_insts [$inst getName]]} {

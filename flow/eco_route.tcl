@@ -4,6 +4,8 @@ set design_input $::env(ECO_DIR)/1_place.odb
 set timing_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/settings/route.tcl
+source $flow_dir/settings/eco.tcl
+set ::setup_repair_options $eco_setup_repair_options
 source $flow_dir/report.tcl
 set block [ord::get_db_block]
 
@@ -66,7 +68,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $locked] cells of the start locked for the repair"
 if {$::env(PNR_ROUTE_HOOKS) ne ""} {
-  source $::env(PNR_ROUTE_HOOKS)
+  record_added eco timing {
+    source $::env(PNR_ROUTE_HOOKS)
+  }
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -39,9 +39,15 @@ report_stage groute_clocks
 
 # Repair on the global routes, and route the changed nets again
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+record_added groute design {
+  repair_design
+}
+record_added groute setup {
+  repair_timing -setup -setup_margin $groute_setup_margin
+}
+record_added groute hold {
+  repair_hold_with_cells $groute_hold_margin
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -16,11 +16,16 @@ stitch_scan_chains
 buffer_ports -inputs -outputs
 
 # Place again for timing, with the chains in
-global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+record_added place setup {
+  global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed \
+    -keep_resize_below_overflow $keep_repairs_below_overflow
+}
 
 # Repair slew, load and fanout, scan_en among them, and legalize
 estimate_parasitics -placement
-repair_design
+record_added place design {
+  repair_design
+}
 detailed_placement
 check_placement -verbose
 

@@ -3,6 +3,7 @@
 set design_input $::env(RESULTS_DIR)/6_groute.odb
 set timing_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/settings/cts.tcl
 source $flow_dir/settings/route.tcl
 source $flow_dir/report.tcl
 
@@ -22,7 +23,12 @@ report_stage route_initial $reports_dir/route_drc.rpt
 # Repair timing on extracted wires and route again, where the router has
 # its own step for it
 if {$::env(PNR_ROUTE_HOOKS) ne ""} {
-  source $::env(PNR_ROUTE_HOOKS)
+  set hold_lib_cells [get_lib_cells $hold_cells]
+  unset_dont_use $hold_lib_cells
+  record_added route timing {
+    source $::env(PNR_ROUTE_HOOKS)
+  }
+  set_dont_use $hold_lib_cells
 }
 
 # Check antennas, which the kit has no rules for

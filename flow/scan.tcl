@@ -86,9 +86,16 @@ proc remove_dead_net {net} {
   }
 }
 
-# Stitch the scan flops into chains by location: a serpentine over bands
-# of rows from the southwest corner, the ring domain's flops last, cut into
-# chains that differ by at most one flop
+# Stitch the scan flops into chains: a serpentine from the southwest corner
+# over the clock nets that the flops hang on, so that each link joins two
+# flops under one clock gate wherever it can, the ring domain's flops last,
+# cut into chains that differ by at most one flop. The flops of one clock
+# net follow a serpentine of their own over bands of rows.
+proc serpentine_key {x y band} {
+  set row [expr {$y / $band}]
+  return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
 proc stitch_scan_chains {} {
   global scan_chain_count scan_band_height scan_ring_domain scan_lockup_cell scan_out_buffer reports_dir
   set block [ord::get_db_block]
@@ -96,7 +103,7 @@ proc stitch_scan_chains {} {
   set dbu [$block getDbUnitsPerMicron]
   set band [expr {round($scan_band_height * $dbu)}]
 
-  # Collect the scan flops of each domain with their band and place
+  # Collect the scan flops of each domain by clock net, with their places
   set groups [dict create core {} ring {}]
   foreach inst [$block getInsts] {
     if {[$inst findITerm SI] eq "NULL" || [scan_excluded [$inst getName]] ne ""} {
@@ -108,18 +115,50 @@ proc stitch_scan_chains {} {
         set domain ring
       }
     }
+    set clock [[$inst findITerm CLK] getNet]
+    set clock_name [expr {$clock eq "NULL" ? "" : [$clock getName]}]
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    dict lappend groups $domain [list $row $along $inst $domain]
+    dict update groups $domain members {
+      dict lappend members $clock_name [list $x $y $inst $domain $clock_name]
+    }
   }
 
-  # Order each domain along the serpentine. lsort keeps the order of equal
-  # keys, so bands stay ordered along x.
+  # Order the clock nets of each domain along the serpentine by the centre
+  # of their flops, and the flops of each net along their own serpentine
   set flops {}
+  set nets 0
   foreach domain {core ring} {
-    set members [lsort -integer -index 1 [dict get $groups $domain]]
-    lappend flops {*}[lsort -integer -index 0 $members]
+    set keyed {}
+    dict for {clock_name members} [dict get $groups $domain] {
+      set sum_x 0
+      set sum_y 0
+      set low_y {}
+      foreach member $members {
+        lassign $member x y
+        incr sum_x $x
+        incr sum_y $y
+        if {$low_y eq "" || $y < $low_y} {
+          set low_y $y
+        }
+      }
+      set count [llength $members]
+      lassign [serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $band] row along
+      set ordered {}
+      foreach member $members {
+        lassign $member x y
+        lassign [serpentine_key $x [expr {$y - $low_y}] $band] member_row member_along
+        lappend ordered [list $member_row $member_along $member]
+      }
+      set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
+      lappend keyed [list $row $along $clock_name $ordered]
+      incr nets
+    }
+    foreach group [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+      foreach member [lindex $group 3] {
+        lassign [lindex $member 2] x y inst domain clock_name
+        lappend flops [list $clock_name $inst $domain]
+      }
+    }
   }
   set total [llength $flops]
   set base [expr {$total / $scan_chain_count}]
@@ -145,7 +184,7 @@ proc stitch_scan_chains {} {
     set last_flop ""
     set last_domain ""
     for {set i 0} {$i < $length} {incr i} {
-      lassign [lindex $flops $index] row along flop domain
+      lassign [lindex $flops $index] clock_name flop domain
 
       # Hold the data of the last core flop for half a cycle on its own clock
       if {$last_domain ne "" && $domain ne $last_domain} {
@@ -167,7 +206,7 @@ proc stitch_scan_chains {} {
         set previous [odb::dbNet_create $block "[$flop getName]_scan"]
         [$flop findITerm QN] connect $previous
       }
-      puts $report "  [$flop getName] $domain"
+      puts $report "  [$flop getName] $domain $clock_name"
       set last_flop $flop
       set last_domain $domain
       incr index
@@ -189,5 +228,12 @@ proc stitch_scan_chains {} {
     $buffer setPlacementStatus PLACED
   }
   close $report
-  puts "scan: $total flops on $scan_chain_count chains of $base to [expr {$base + ($longer ? 1 : 0)}], [dict size $groups] domains, $lockups lockup latches"
+  set crossings 0
+  for {set index 1} {$index < $total} {incr index} {
+    if {[lindex $flops $index 0] ne [lindex $flops [expr {$index - 1}] 0]} {
+      incr crossings
+    }
+  }
+  puts "scan: $total flops on $scan_chain_count chains of $base to [expr {$base + ($longer ? 1 : 0)}], [dict size $groups] domains, $nets clock nets, $lockups lockup latches"
+  puts "scan: $crossings of the serpentine's [expr {$total - 1}] steps change clock net"
 }

@@ -59,6 +59,42 @@ if {$::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
 
+# Run a repair command and record the cells that it added, one name a line,
+# in reports/added_STAGE_STEP.txt, for the breakdown of the repair cells
+set ::recorded_steps {}
+proc record_added {stage step body} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  uplevel 1 $body
+  set path $::reports_dir/added_${stage}_${step}.txt
+  set file [open $path [expr {"$stage $step" in $::recorded_steps ? "a" : "w"}]]
+  lappend ::recorded_steps "$stage $step"
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      puts $file [$inst getName]
+      incr added
+    }
+  }
+  close $file
+  puts "record: $stage $step added $added cells"
+}
+
+# Repair hold with the kit's hold cells free, and bar them again after. The
+# router's own settings may add options (hold_repair_options).
+if {![info exists ::hold_repair_options]} {
+  set ::hold_repair_options {}
+}
+proc repair_hold_with_cells {margin} {
+  set cells [get_lib_cells $::hold_cells]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+  set_dont_use $cells
+}
+
 # Check that every supply pin of every instance is on a supply net
 proc check_supply_pins {} {
   set open 0

@@ -33,9 +33,23 @@ set macro_clock_tolerance 10
 # their inputs hold time and the descriptor read more of the cycle
 set macro_clock_lead 30
 
-# Repair margins after the tree
-set setup_margin 0
-set hold_margin 10
+# Repair margins after the tree. Setup read 34 ps worse after the tree than
+# on the extracted routes in run b1 (+14.5 ps after the tree's repair, +48.3
+# ps extracted, with 37 cells of repair between), so repair there ends at
+# -30 ps, and the extracted wires' repair, which aims at 0, does the rest.
+set setup_margin -30
+
+# Hold aim above the 8 ps uncertainty. On f6's final layout the sign-off's
+# hold slack lay at most 4.24 ps under the flow's over the 2,000 worst
+# endpoints of each mode at FF (make hold_gap, runs/repair-cells.rst), so the
+# aim is that gap, rounded up, where it was 10 ps.
+set hold_margin 4.3
+
+# The kit's hold cells, which the layout's dont-use list bars with the
+# other weak cells, free for hold repair alone. One delays about as much as
+# two or three of the BUFx2 that hold repair strings otherwise. The RVT
+# cells leak least.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Timing report
 set report_path_count 10

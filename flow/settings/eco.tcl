@@ -26,5 +26,11 @@ foreach flavour {L R SL} {
   }
 }
 
+# Setup repair of the change keeps the logic of the copied cones and their
+# pin order. Where it rebuilt cones (107 remap gates in the counters' cones
+# of the change on run b1), the sign-off's comparison of the final netlist
+# with the RTL left 39 counter bits undecided by its proof.
+set eco_setup_repair_options {-skip_pin_swap}
+
 # Timing report
 set report_path_count 10
