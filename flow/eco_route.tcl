@@ -67,6 +67,29 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $locked] cells of the start locked for the repair"
+
+# The new wires and clock gates move the clocks and wires of nets of the
+# start, and hold repair can mend an end only on a net that it may change.
+# Free the nets into the ends that come within a few ps of the hold aim, so
+# that hold buffers can go on them; their cells stay locked and unsized.
+# With every net of the start held, the change on run b7 kept ends at 1.5 ps
+# against the aim of 4.3 ps (RSZ-0064).
+set freed {}
+foreach path [find_timing_paths -path_delay min -scenes fast -slack_max [expr {$hold_margin + $eco_hold_reach}] \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  lassign [split [get_full_name $pin] /] inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend freed [$net getName]
+  }
+}
+puts "eco: [llength $freed] nets of the start freed for hold repair"
 if {$::env(PNR_ROUTE_HOOKS) ne ""} {
   record_added eco timing {
     source $::env(PNR_ROUTE_HOOKS)

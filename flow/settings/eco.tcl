@@ -32,5 +32,9 @@ foreach flavour {L R SL} {
 # with the RTL left 39 counter bits undecided by its proof.
 set eco_setup_repair_options {-skip_pin_swap}
 
+# The nets of the start into ends within this many ps of the hold aim are
+# freed for hold repair on the extracted wires
+set eco_hold_reach 5.0
+
 # Timing report
 set report_path_count 10
