@@ -66,6 +66,37 @@ are those of release 1.1 where they name f6, s9 or s11. The release 1.2
 figures will be given in ``runs/signoff.rst`` and the README once its
 sign-off run has been made.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 lays the same RTL out again as layout b7, with fewer repair
+cells, and replays the drop counter change of release 1.2 on it (run e9).
+Its function and registers are those of release 1.2.
+
+==================== =========================================================
+Item                 Release 1.3 against release 1.2
+==================== =========================================================
+ports and pins       unchanged: the final DEFs of f6, b7 and e9 have the same
+                     die area and the same PINS section (all 1,270 pins, in
+                     the same order, layers and shapes), so the LEF abstract
+                     keeps its outline and pins
+macros and supplies  the same macro places and the same supply nets and
+                     straps (the final DEFs' SPECIALNETS are the same text)
+scan chains          new contents and order, same lengths and polarities at
+                     ``scan_out``; the chip's patterns must be generated
+                     again (see Scan chains)
+``core_clk`` tree    insertion delay 330.5 ps and skew 68.5 ps at SS on e9,
+                     against 305.7 and 56.5 ps on e5 (own clock check)
+cells and power      114,112 cells and 20,820.8 um2 against 124,843 and
+                     21,736.7 um2; full-load standard-cell power 42.81 mW at
+                     SS against 44.25 mW (power check)
+hand-off views       to be written from the release 1.3 database by ``make
+                     eco_views``; not yet made for release 1.3
+==================== =========================================================
+
+The sign-off figures of release 1.3 will be given in ``runs/signoff.rst``
+and the README once its sign-off runs have been made.
+
 Outline and pins
 ----------------
 
@@ -392,40 +423,39 @@ Scan chains
 ~~~~~~~~~~~
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and each ``scan_out``
-is driven by a buffer after the chain's last flop. The chains hold 29,861 of
-the 29,868 flops of f6, and 29,941 of the 29,948 flops of release 1.2. The
-seven others are the first stages of the three synchronizers and the first
-two stages of both reset synchronizers (runs/scan-chains.rst). The kit's
-scan flop has only a QN output, so every flop inverts. A bit shifted into a
-chain leaves it after as many shift edges as the chain has flops, inverted
-where the table says so. The ECO of release 1.2 adds five flops to each
-chain, so the polarity at ``scan_out`` flips on every chain. The chip's scan
-patterns must be generated again from the ECO netlist, because patterns made
-for release 1.1 do not fit release 1.2. The lengths and inversions are those
-of the scan shift check, which passed on the final netlist of f6 (own checks
-on f6) and on the ECO netlist (own checks on the ECO database).
+is driven by a buffer after the chain's last flop. The chains hold 29,941 of
+the 29,948 flops of release 1.3. The seven others are the first stages of
+the three synchronizers and the first two stages of both reset
+synchronizers (runs/scan-chains.rst). The kit's scan flop has only a QN
+output, so every flop inverts. A bit shifted into a chain leaves it after as
+many shift edges as the chain has flops, inverted where the table says so.
 
-========= =========== ================= =========== =================
-Chains    Flops, 1.1  ``scan_out``, 1.1 Flops, 1.2  ``scan_out``, 1.2
-========= =========== ================= =========== =================
-0 to 4    1,867 each  inverted          1,872 each  as shifted in
-5 to 15   1,866 each  as shifted in     1,871 each  inverted
-========= =========== ================= =========== =================
+Release 1.3 orders the chains anew: each follows the clock nets, so that
+its flops under one clock gate sit together (``runs/recovery.rst``), and
+the change adds five flops to each chain as in release 1.2. Chain contents
+and order therefore differ from release 1.2, and the chip's scan patterns
+must be generated again from the release 1.3 netlist. The lengths and
+polarities at ``scan_out`` are those of release 1.2: chains 0 to 4 hold
+1,872 flops and give the bit as shifted in, chains 5 to 15 hold 1,871 and
+invert it. The table is written by ``make eco_chain_table`` from the scan
+shift check on the change's final netlist (run e9), which passed; it gives
+the units that each chain enters, in order from ``scan_in``. The flops
+without a clock gate share the clock's root net, so a chain can enter a
+small unit such as ``u_config`` at several places.
+
+.. include:: scan_chains.rst
 
 The check writes the order of every chain to
-``build/ribble_flp_drops/checks/scan/final/chains.txt`` for release 1.2, and
-to ``build/checks/scan/final/chains.txt`` for f6.
+``build/ribble_flp_drops/checks/scan/final/chains.txt``, and the flow writes
+the order with each flop's domain and clock net to
+``build/ribble_flp/reports/scan_chains.txt``.
 
 The 194 flops of the ring node's domain end chain 15, behind the lockup
-latch ``scan_lockup_15`` (a ``DLLx2`` in the final netlists of f6 and of
-release 1.2). The latch is clocked by the last core flop's clock and holds
-its data for half a cycle, because the ring flops take ``core_clk`` through
-their own branch of the tree. No chain passes from the ring domain back to
-the core. A load takes 1,872 cycles in release 1.2, 18.72 us at 100 MHz,
-and took 1,867 cycles in release 1.1, 18.67 us. The flow of f6 writes the
-chain order with each flop's domain to
-``build/ribble_flp/reports/scan_chains.txt``, and the ECO writes the chain
-link that takes each new flop to
+latch ``scan_lockup_15``. The latch is clocked by the last core flop's clock
+and holds its data for half a cycle, because the ring flops take
+``core_clk`` through their own branch of the tree. No chain passes from the
+ring domain back to the core. A load takes 1,872 cycles, 18.72 us at
+100 MHz. The ECO writes the chain link that takes each new flop to
 ``build/ribble_flp_drops/reports/eco_scan.txt``.
 
 Memory test

@@ -1118,8 +1118,8 @@ full-load standard-cell power at the slow corner (``runs/repair-cells.rst``):
 - 7,653 hold cells on scan links, every one on a link between flops on
   different clock nets, because the chains followed bands of rows and 71% of
   their links joined flops under different clock gates;
-- 5,146 hold cells on other paths (port inputs 2,095, register to register
-  2,760, SRAM inputs 182, the ring domain 109), which the flow pads to
+- 5,147 hold cells on other paths (port inputs 2,095, register to register
+  2,760, SRAM inputs 182, the ring domain 109, a reset path 1), which the flow pads to
   10 ps above the 8 ps hold uncertainty with chains of BUFx2;
 - 3,804 cells of setup repair after the tree and on global routes, and 143
   of design repair.

@@ -93,3 +93,37 @@ f6, with its DEF and netlist of s8, and the change on a new machine, and
 run v2 wrote and compared the change's views from it, the first views of
 release 1.2 (``views.rst``). The release run s16 on e7's build gave
 SIGNOFF PASS with the figures of s14 again.
+
+Release 1.3 (2026-12-22)
+------------------------
+
+Run e8 rebuilt f6 and e5 from an empty build folder on a new machine with
+the same DEF and netlists, and the breakdown of their repair cells was made
+on it (``repair-cells.rst``). Run f6_slack timed f6 with the sign-off's
+slack check alone (``--only slack``) for the gap between the flow's hold
+slack and the sign-off's. Runs b1 to b8 laid the RTL of f363bba out again
+with the causes of the repair cells removed (``recovery.rst``); b7 is the
+base of release 1.3, and ``make eco`` rebuilt it from commit 27d30b7 to the
+same DEF and netlist. Run e9 is the drop counter change on b7. Run
+b7_timing, the sign-off's slack, clock and electrical checks on b7, was
+stopped after the functional mode to give the machine to run s17, the
+whole sign-off of the change's configuration with ``--record``
+(``signoff.rst``). Setup and hold are the flow's last figures; cells count
+the final netlist without taps and fill, and area is the cells' LEF area.
+
+========= ==================== ========= ======== ======= ========== ============
+Run       Stage reached        Setup WNS Hold WNS Cells   Area (um2) Record
+========= ==================== ========= ======== ======= ========== ============
+e8        f6 and e5 rebuilt    +21.9 ps  +12.0 ps 123,155 21,539.6   repair-cells
+f6_slack  sign-off, slack only \-        +11.8 ps 123,155 \-         repair-cells
+b1        final                +48.3 ps  +12.4 ps 116,419 20,910.2   recovery
+b2        final                +14.8 ps  +12.1 ps 112,499 20,937.1   recovery
+b3        final                +26.2 ps  +8.4 ps  115,552 20,797.4   recovery
+b4        final                +25.6 ps  +9.2 ps  111,739 20,891.8   recovery
+b5        final                +27.4 ps  +8.3 ps  115,748 20,809.1   recovery
+b6        final                +52.1 ps  +4.5 ps  112,687 20,623.1   recovery
+b7        final                +25.1 ps  +4.6 ps  112,472 20,629.8   recovery
+b8        final                +62.2 ps  +4.4 ps  111,448 20,746.4   recovery
+e9        ECO, final           +1.3 ps   +4.5 ps  114,112 20,820.8   recovery
+b7_timing sign-off, stopped    \-        +3.8 ps  112,472 \-         recovery
+========= ==================== ========= ======== ======= ========== ============
