@@ -259,7 +259,7 @@ check_floorplan: $(PLACE_STAMP)
 
 # See the checks fail on inputs that break their rules
 test_checks: test_count_cells test_check_floorplan test_clock_mux test_bump_sources test_repair_cells \
-  test_frozen
+  test_frozen test_hold_gap
 
 # See the bump check fail on sources that do not match a small layout
 test_bump_sources:
@@ -290,7 +290,7 @@ repair_cells_run = records=""; for folder in $(2); do \
     if ls $$folder/added_*.txt > /dev/null 2>&1; then records="$$records $$folder"; fi; done; \
   $(PYTHON_EXE) scripts/repair_cells.py --lef $(REPAIR_LEF_FILES) $(1) $${records:+--records $$records}
 
-.PHONY: repair_cells test_repair_cells
+.PHONY: repair_cells test_repair_cells test_hold_gap
 repair_cells: $(FINAL_STAMP)
 	$(call repair_cells_run,--synth $(RESULTS_DIR)/synth.v --stage place=$(RESULTS_DIR)/4_place.def \
 	  cts=$(RESULTS_DIR)/5_cts.def groute=$(RESULTS_DIR)/6_groute.def route=$(RESULTS_DIR)/7_route.def \
@@ -311,6 +311,12 @@ hold_gap:
 	$(PYTHON_EXE) scripts/hold_gap.py --design $(HOLD_GAP_SIGNOFF)/layout/final.def \
 	  --timing $(foreach mode,$(HOLD_GAP_MODES),$(mode)=$(HOLD_GAP_SIGNOFF)/timing/$(mode)/FF/sta.tsv) \
 	  --work $(HOLD_GAP_SIGNOFF)-hold_gap --command '$(PNR_RUN)' 2>&1 | tee $(LOG_DIR)/hold_gap.log
+
+# See the gap measurement fail on a timing table without hold slack
+test_hold_gap:
+	! $(PYTHON_EXE) scripts/hold_gap.py --timing func=tests/cases/hold_gap_bad.tsv --design none \
+	  --work $(LOG_DIR)/test_hold_gap --command false 2>&1 | tee $(LOG_DIR)/test_hold_gap.log
+	grep -q "gap: FAIL, no hold slack" $(LOG_DIR)/test_hold_gap.log
 
 # See the breakdown fail on a cell that falls in no class
 test_repair_cells:

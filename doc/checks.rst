@@ -56,7 +56,24 @@ check_collisions          a ring access that meets an error count  RTL of ``flp_
                           or a drop in its execute cycle gives
                           the outcome of the interface's
                           Collisions table
+repair_cells              every cell outside synthesis, scan,      final DEF and netlist,
+                          the tree, taps, ties, fill, lockups      stage DEFs and records,
+                          and port buffers falls in a class of     power reports
+                          step, reason and hold path
+eco_check_frozen          ``signoff/ribble_flp_drops.frozen.toml`` the change's list of
+                          is the table of the gates that the       removed gates
+                          change removes
+hold_gap                  measures, and fails where an end of the  a whole sign-off run's
+                          sign-off is not found or timed in the    timing tables and DEF
+                          flow
 ========================= ======================================== ========================
+
+``test_repair_cells`` sees the breakdown fail on a netlist with a cell that
+no step names (``tests/cases/repair_cells_bad.*``), and ``test_frozen`` sees
+the frozen table's check fail on a list of removed gates that is not the
+committed table's, and ``test_hold_gap`` sees the gap measurement fail on a
+timing table without hold slack (``tests/cases/hold_gap_bad.tsv``). All
+three are part of ``test_checks``.
 
 Where they run
 --------------

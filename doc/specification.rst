@@ -1152,3 +1152,13 @@ cells (270 um2, 0.9 mW at SS) and 2,000 cells of placement's buffering
 (150 um2, 1.5 mW at SS), net of what setup repair after the tree adds in
 their place. Both sign-off configurations bound ``cell_area_um2`` and
 ``power_mw`` by these figures as goals.
+
+The layout runs that followed are recorded in ``runs/recovery.rst``. The
+base of release 1.3, layout b7, has 112,472 cells, 20,629.8 um2 and
+42.50 mW of full-load standard-cell power at SS, and the change on it (run
+e9) 114,112 cells and 20,820.8 um2. Hold cells fell from 12,800 to 1,613
+and scan hold cells from 7,653 to 18, more than predicted, but the placer's
+buffering for timing could not be cut without spending as much area and
+power elsewhere, so both layouts miss the predicted area by about 20 to
+30 um2, and power fell by about 1.9 mW at the typical corner where 3.2 mW
+was predicted. The predictions and goals stand as written.
