@@ -124,3 +124,46 @@ SS, -155.2 against -153.4 ps, the rest within 1.6 ps).
 
 The views of v2 were not read by another router or a chip-level timer
 beyond the fresh sessions of their own checks.
+
+Hand-off views of release 1.3
+=============================
+
+Run v3 wrote the views of the change on layout b7 (run e9) with ``make
+eco_views`` and ``make eco_compare_views`` at commit 9e4e3c4, with four
+threads, into ``build/ribble_flp_drops/views``, beside the whole sign-off
+run s17. Every check passed: the abstract is 292.464 by 226.800 um, the
+size of the final DEF, with 1,272 pins as in the DEF, ``VDD`` and ``VSS`` on
+M8 and M9 and obstructions over M1 to M7; the pin order holds 1,270 pins on
+the edges and layers of ``flow/pins.tcl``, in order; each of the four SDC
+files read back with 2 clocks, 607 inputs and 663 outputs. The SPEF files
+are 253,526,097 bytes each (v2: 260,345,483). The final DEF's die, pins,
+macros and supply nets are the same text as f6's and e5's, so the abstract
+keeps release 1.2's outline and pins.
+
+Port paths of each model and of the routed block with the same SPEF and
+SDC, from ``build/ribble_flp_drops/views/compare.rpt``, slack in ps, block
+/ model:
+
+==================== ===== =============== =============== ===============
+Path                 Check SS              TT              FF
+==================== ===== =============== =============== ===============
+from beat_data[7]    setup 658.0 / 657.9   666.9 / 666.9   670.2 / 670.2
+from beat_data[7]    hold  -192.5 / -192.6 -172.1 / -172.1 -166.8 / -166.9
+from q1_ready        setup 364.9 / 364.6   422.4 / 422.1   457.5 / 457.3
+from q1_ready        hold  -200.7 / -200.6 -171.3 / -171.1 -160.3 / -160.2
+to q1_data[5]        setup -85.6 / -86.2   63.0 / 62.5     144.5 / 144.1
+to q1_data[5]        hold  465.0 / 465.1   340.7 / 340.8   272.5 / 272.6
+from ring_in_data[3] setup 5333.7 / 5334.0 5391.0 / 5391.2 5422.0 / 5422.2
+from ring_in_data[3] hold  -56.1 / -56.5   -55.9 / -56.2   -55.4 / -55.7
+to ring_out_data[3]  setup 5109.3 / 5108.8 5217.9 / 5217.4 5277.0 / 5276.5
+to ring_out_data[3]  hold  279.9 / 279.9   193.6 / 193.8   146.1 / 146.2
+==================== ===== =============== =============== ===============
+
+Model and block agree within 0.6 ps. Against release 1.2 (v2) these port
+paths moved by up to 37 ps: the input hold slacks are 24 to 37 ps lower
+(``beat_data[7]`` -192.5 against -155.2 ps at SS), since the block now puts
+fewer hold cells behind its input ports, and ``q1_data[5]`` has 20 ps less
+setup slack at SS (-85.6 against -65.5 ps). These views carry their own
+budgets, and the sign-off of the block with the specification's port
+budgets is that of run s17. A chip top that timed release 1.2's views must
+time release 1.3's again.
