@@ -686,3 +686,71 @@ found its 17 compared figures equal to s14's rows, so the layout that e7
 rebuilt is e5 in every recorded figure. The rtl check gave the same note
 as in s14 and s15 on 34 compare points of the drop counters. The memory
 of the machine peaked at 37.9 GB, 15 minutes in.
+
+s17: the change's configuration on layout b7 (release 1.3), SIGNOFF FAIL on its goals
+-------------------------------------------------------------------------------------
+
+Run s17 is ``signoff run signoff/ribble_flp_drops.toml -j 12 --record`` on
+the change replayed on layout b7 (run e9), started at commit c622227 (the
+flow, constraints and configurations of commit 9e4e3c4 are the same; only
+``signoff/pending`` and documents were added during the run). It took 105
+minutes, with the project's checks of e9 and the views of run v3 beside it,
+and ended::
+
+    PASS  frozen       7 of 7 items passed, 972 s
+    PASS  equiv        6 of 6 items passed, 1032 s
+    PASS  gatesim      24 of 24 items passed, 2042 s
+    PASS  rtl          7 of 7 items passed, 2255 s
+    PASS  lvs          7 of 7 items passed, 2419 s
+    PASS  drc          3 of 3 items passed, 2909 s
+    PASS  slack        84 of 84 items passed, 3203 s
+    PASS  ir           2 of 2 items passed, 3361 s
+    PASS  routing      6 of 6 items passed, 6066 s
+    PASS  clocks       26 of 26 items passed, 6169 s
+    PASS  sdc          39 of 39 items passed, 6173 s
+    FAIL  goals        5 of 7 items passed, 0 s
+            fail cell_area_um2: 20821 (at most 20800)
+            fail power_mw: 67.328 (at most 64.7)
+            note: nets_rerouted = 4184, with no bound
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL ribble_flp_drops (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every check but the goals passed. Its figures, from
+``build/signoff/ribble_flp_drops/report.json``: setup +22.5 ps in func and
+bist and +765.9 ps in shift and capture at SS (s14: +24.4 ps), hold +3.6 ps
+at FF in every mode (s14: +8.1 ps), IR drop 1.92% (13.46 mV), 0 DRC
+violations, 1,931 cells added, 291 removed, 0 resized, 0 moved and 4,184
+nets rerouted, 96.7% and 95.0% of the mutants caught (survivors 27 and 106,
+as before), 100% of lines and 99.25% of branches, clock latency 290.0 ps
+and skew 53.5 ps at SS, cell area 20,820.8 um2 (s14: 21,736.7) and power
+67.33 mW (s14: 67.83), of which the SRAMs are 49.04 mW. The run wrote the
+15 figures of ``ribble_flp_drops`` into ``runs/signoff.csv``.
+
+The rtl check left 16 of 92,908 compare points on random cycles, against 34
+in s14 to s16 and 39 on the change over run b1 (run drops_rtl), all of them
+bits of the drop counters::
+
+    undecided registers u_config.g_drop_counter[0].count[0]
+    ...
+    undecided registers u_config.g_drop_counter[3].count[3]
+
+(``build/signoff/ribble_flp_drops/rtl/points.txt``: bits 0 to 3 and 10 to
+12 of counter 0 and bits 1 to 3 of the others). On b1 the counters' cones
+held 107 gates that setup repair had rebuilt; e9's hold none, and 16 bits
+are left. Their cones in the final netlist mix the copied gates, buffers
+and gates of the base whose nets the patch reuses; the equiv check, which
+compares the final netlist with the patched synthesis, proved every point.
+What keeps the 16 from a proof was not found.
+
+The goals failed because the predictions of the specification were missed
+(``recovery.rst``). ``signoff/pending`` now lists both goals of both
+configurations with their best figures. s17 had read no pending file,
+since the file was written after it started. With the rows, the same
+figures give SIGNOFF OPEN, not PASS, and a release run, which allows
+nothing open, cannot pass.
+
+``make hold_gap`` on s17's timing tables: the sign-off's hold slack lies at
+most 4.32 ps under the flow's over the 2,000 worst ends of each mode
+(``u_queue_2.g_record[15].held[8]$_DFF_P_/D``, flow 11.74 ps, sign-off
+7.42 ps), 0.02 ps more than the flow's aim of 4.3 ps; the worst sign-off
+slack, 3.56 ps, read 6.82 ps in the flow.
