@@ -127,3 +127,12 @@ b8        final                +62.2 ps  +4.4 ps  111,448 20,746.4   recovery
 e9        ECO, final           +1.3 ps   +4.5 ps  114,112 20,820.8   recovery
 b7_timing sign-off, stopped    \-        +3.8 ps  112,472 \-         recovery
 ========= ==================== ========= ======== ======= ========== ============
+
+Run v3 wrote the change's views (``views.rst``). Run b7_partial is
+``signoff run signoff/ribble_flp.toml --only
+placement,slack,clocks,electrical,power,goals -j 12`` on b7 at commit
+000793f: placement, electrical, slack (84 of 84; setup +36.2 ps in func at
+SS, hold +3.8 ps at FF in every mode) and power passed, and ``make hold_gap``
+on its tables gave a largest gap of 4.10 ps in every mode. Its clock check
+and goals had not ended when the session's work was committed. ``.ci/run``
+passed in 1,337 s on commit 000793f from an empty build folder and HOME.
