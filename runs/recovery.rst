@@ -119,7 +119,11 @@ Setup aims (b7)
 The predicted figures
 ---------------------
 
-The specification predicted 111,000 final cells, 20,600 um2 and 64.8 mW of
+The predictions were written into the specification after run b1's
+placement and before its clock tree, and committed (e795d6c) after b1 had
+been routed: ``make repair_cells``, whose target depends on the final stage,
+rebuilt ``build/ribble_flp`` with the changed flow in ten minutes. They were
+not changed after b1's figures had been read. The specification predicted 111,000 final cells, 20,600 um2 and 64.8 mW of
 the sign-off's power for the new base, from savings of 7,000 scan hold
 cells, 3,100 other hold cells and 2,000 cells of the placer's buffering.
 The hold savings came out larger than predicted (all hold cells: 12,800 in
@@ -180,3 +184,10 @@ power checks of run e8. The sign-off's slack check on b7 (run b7_timing,
 stopped after func to free the machine) gave +3.8 ps of hold at FF in func,
 where the flow gave +4.6 ps; ``make hold_gap`` on it gave a largest gap of
 4.10 ps over the 2,000 worst ends, under the aim of 4.3 ps.
+
+In the sign-off (run s17) the change on b7 gave 20,821 um2 and 67.33 mW, of
+which the SRAMs are 49.04 mW. The power prediction took the SRAMs as the
+15.2 mW of the limits' ``macro_mw`` and the standard cells as the rest, so
+its 3.2 mW of savings were 17% of the standard cells' 18.3 mW in the
+sign-off's figure, not 6%. Both goals of both configurations stand in
+``signoff/pending`` (``signoff.rst``, s17).
