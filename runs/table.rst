@@ -134,5 +134,5 @@ placement,slack,clocks,electrical,power,goals -j 12`` on b7 at commit
 000793f: placement, electrical, slack (84 of 84; setup +36.2 ps in func at
 SS, hold +3.8 ps at FF in every mode) and power passed, and ``make hold_gap``
 on its tables gave a largest gap of 4.10 ps in every mode. Its clock check
-and goals had not ended when the session's work was committed. ``.ci/run``
+and goals had not ended when it was stopped at the end of the session. ``.ci/run``
 passed in 1,337 s on commit 000793f from an empty build folder and HOME.
