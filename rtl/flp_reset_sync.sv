@@ -23,13 +23,16 @@ module flp_reset_sync (
   end
 
   // The logic's reset comes two flops later, so that its assertion is
-  // synchronous too. Only output valids use the asynchronous mask.
+  // synchronous too
   always_ff @(posedge clk) begin
     stage3 <= stage2;
     stage4 <= stage3;
   end
 
-  assign mask_n = stage2;
+  // Keep the mask closed until the logic's reset has ended. After a pulse
+  // inside one period, stage2 rises at the edge at which stage4 falls, so
+  // the mask alone would open a cycle before the logic is cleared.
+  assign mask_n = stage2 & stage4;
   assign reset  = ~stage4;
 
 endmodule

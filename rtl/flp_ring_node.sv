@@ -46,16 +46,14 @@ module flp_ring_node (
   );
 
   // Classify the incoming word
-  logic        in_valid;
-  logic        in_request;
+  logic        for_node;
   logic        in_take;
   logic        in_pass;
   logic [63:0] pass_word;
 
-  assign in_valid   = ring_in_valid & ~reset;
-  assign in_request = in_valid & ~ring_in_data[63];
-  assign in_take    = in_request & (ring_in_data[62:59] == 4'd0);
-  assign in_pass    = in_valid & ~in_take;
+  assign for_node = ~ring_in_data[63] & (ring_in_data[62:59] == 4'd0);
+  assign in_take  = ring_in_valid & for_node;
+  assign in_pass  = ring_in_valid & ~for_node;
 
   // Count down the hop of a passing request
   always_comb begin
@@ -70,13 +68,21 @@ module flp_ring_node (
   logic answer_wanted;
   logic pending;
   logic take_busy;
+  logic load_request;
   logic take_start;
   logic send_answer;
 
-  assign pending     = request_toggle ^ answer_sync;
-  assign take_busy   = in_take & pending;
-  assign take_start  = in_take & ~pending;
-  assign send_answer = answer_wanted & ~pending & (~buffer_valid | in_take);
+  assign pending      = request_toggle ^ answer_sync;
+  assign take_busy    = in_take & pending;
+  assign load_request = in_take & ~pending;
+  assign send_answer  = answer_wanted & ~pending & (~buffer_valid | in_take);
+
+  // Take no word from the reset's assertion until the logic's reset has
+  // ended. The mask is asserted asynchronously, so it reaches only plain
+  // flops: the valids, the toggle and the access state. Clock gates and
+  // data see the raw word, so that an assertion near an edge cannot leave
+  // the toggle changed without the request word loaded.
+  assign take_start = load_request & mask_n;
 
   // Stored request
   logic [2:0]  stored_opcode;
@@ -86,7 +92,7 @@ module flp_ring_node (
 
   flp_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (take_start),
+    .enable      (load_request),
     .reset       (1'b0),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
@@ -115,9 +121,9 @@ module flp_ring_node (
   // Order the words that want to leave
   logic        new_valid;
   logic [63:0] new_word;
-  logic        out_next_valid;
+  logic        out_load;
   logic [63:0] out_next_word;
-  logic        buffer_next_valid;
+  logic        buffer_load;
   logic [63:0] buffer_next_word;
   logic [63:0] buffer_word;
 
@@ -126,16 +132,16 @@ module flp_ring_node (
 
   // The buffer word leaves first, then a new answer, then the passing word
   always_comb begin
-    out_next_valid    = buffer_valid | new_valid | in_pass;
-    buffer_next_valid = 1'b0;
-    buffer_next_word  = pass_word;
+    out_load         = buffer_valid | new_valid | in_pass;
+    buffer_load      = 1'b0;
+    buffer_next_word = pass_word;
     if (buffer_valid) begin
-      out_next_word     = buffer_word;
-      buffer_next_valid = new_valid | in_pass;
-      buffer_next_word  = new_valid ? new_word : pass_word;
+      out_next_word    = buffer_word;
+      buffer_load      = new_valid | in_pass;
+      buffer_next_word = new_valid ? new_word : pass_word;
     end else if (new_valid) begin
-      out_next_word     = new_word;
-      buffer_next_valid = in_pass;
+      out_next_word = new_word;
+      buffer_load   = in_pass;
     end else begin
       out_next_word = pass_word;
     end
@@ -151,14 +157,14 @@ module flp_ring_node (
       out_valid    <= 1'b0;
       buffer_valid <= 1'b0;
     end else begin
-      out_valid    <= out_next_valid;
-      buffer_valid <= buffer_next_valid;
+      out_valid    <= out_load & mask_n;
+      buffer_valid <= buffer_load & mask_n;
     end
   end
 
   flp_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_next_valid),
+    .enable      (out_load),
     .reset       (1'b0),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
@@ -170,7 +176,7 @@ module flp_ring_node (
 
   flp_clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (buffer_next_valid),
+    .enable      (buffer_load),
     .reset       (1'b0),
     .test_enable (scan_en),
     .gated_clk   (buffer_clk)

@@ -1930,6 +1930,113 @@ module ribble_flp_tb;
       check_counters();
     endtask
 
+    // Poll every qN_valid until the given edge after the core reset release,
+    // and return the queues that raised it, with the edge
+    task watch_queues_quiet(int edges, output string text);
+      bit raised[QUEUE_COUNT];
+      text = "";
+      for (int q = 0; q < QUEUE_COUNT; q++) begin
+        raised[q] = 0;
+      end
+      while (core_rst_n !== 1'b1 || core_release_edges < edges) begin
+        for (int q = 0; q < QUEUE_COUNT; q++) begin
+          if (queue_valid(q) !== 1'b0 && !raised[q]) begin
+            raised[q] = 1;
+            if (core_rst_n !== 1'b1) begin
+              text = {text, $sformatf(" q%0d during the reset", q)};
+            end else begin
+              text = {text, $sformatf(" q%0d after edge %0d", q, core_release_edges)};
+            end
+          end
+        end
+        #(core_period * 0.1);
+      end
+    endtask
+
+    // Core reset pulses inside one core period while every queue holds
+    // messages, with q1_ready and q3_ready high from the release on
+    task core_reset_short_pulses();
+      int each[4] = '{FORMAT_EACH, FORMAT_EACH, FORMAT_EACH, FORMAT_EACH};
+      real widths[5] = '{0.1, 0.3, 0.5, 0.7, 0.9};
+      int start_transfers[QUEUE_COUNT];
+      int tries;
+      string what;
+      string raised;
+      string moved;
+
+      foreach (widths[i]) begin
+        what = $sformatf("core reset pulse of %0d ps", int'(widths[i] * 1000.0));
+        $display("%s inside one core period, every queue holding messages", what);
+
+        // Fill every queue with the consumers stalled
+        enable_match(0, 0);
+        restore_credits();
+        set_ready(0);
+        for (int n = 0; n < 4; n++) begin
+          send_work_flit(each, 0);
+        end
+        wait_sent();
+        tries = 0;
+        while (!(q0_valid === 1'b1 && q1_valid === 1'b1 && q2_valid === 1'b1 && q3_valid === 1'b1)
+               && tries < 40) begin
+          @(posedge core_clk);
+          tries++;
+        end
+        if (tries >= 40) begin
+          fail("bench timing: not every queue holds a message before the pulse");
+        end
+        for (int q = 0; q < QUEUE_COUNT; q++) begin
+          start_transfers[q] = transfers[q];
+        end
+
+        // Pulse 40 ps after an edge, released before the next one
+        @(posedge core_clk);
+        #0.04;
+        assert_core_reset();
+        fork
+          watch_queues_quiet(16, raised);
+          begin
+            #(widths[i] - 0.05);
+
+            // The core loop counts release edges only at edges, so restart
+            // the count here: no edge saw this reset
+            core_release_edges = 0;
+            core_rst_n = 1'b1;
+            -> drive_pins;
+            ready_percent[1] = 100;
+            ready_percent[3] = 100;
+            queue_ready[1] = 1'b1;
+            queue_ready[3] = 1'b1;
+            q1_ready = 1'b1;
+            -> drive_pins;
+            q3_ready = 1'b1;
+            -> drive_pins;
+          end
+        join
+
+        // Check that nothing showed or left, as no beat was sent
+        moved = "";
+        for (int q = 0; q < QUEUE_COUNT; q++) begin
+          if (transfers[q] != start_transfers[q]) begin
+            moved = {moved, $sformatf(" q%0d %0d", q, transfers[q] - start_transfers[q])};
+          end
+        end
+        if (raised != "" || moved != "") begin
+          fail($sformatf("%s: valid high with no beat taken:%s; transfers of messages from before the reset:%s",
+                         what, raised == "" ? " none" : raised, moved == "" ? " none" : moved));
+        end
+        link_enabled = 1;
+
+        // Send one flit after the pulse: its messages come first
+        enable_match(0, 0);
+        restore_credits();
+        set_ready(100);
+        send_work_flit(each, 0);
+        drain();
+      end
+      check_counters();
+    endtask
+
     task test_core_reset();
       logic [31:0] value;
       int status;
@@ -2003,6 +2110,7 @@ module ribble_flp_tb;
       check_counters();
 
       core_reset_mid_lane();
+      core_reset_short_pulses();
 
       // Traffic again
       enable_match(0, 0);
@@ -2150,6 +2258,171 @@ module ribble_flp_tb;
       end
     endtask
 
+    // Poll ring_out_valid from now until the fifth ring edge after the release
+    task watch_ring_quiet(string what);
+      bit raised;
+      logic [63:0] word;
+      string moment;
+      raised = 0;
+      while (ring_rst_n !== 1'b1 || ring_release_edges < 5) begin
+        if (ring_out_valid !== 1'b0 && !raised) begin
+          raised = 1;
+          word = ring_out_data;
+          if (ring_rst_n !== 1'b1) begin
+            moment = "during the reset";
+          end else begin
+            moment = $sformatf("after ring edge %0d after the release", ring_release_edges);
+          end
+        end
+        #(RING_PERIOD * 0.01);
+      end
+      if (raised) begin
+        fail($sformatf("%s: ring_out_valid high %s (%016h)", what, moment, word));
+      end
+    endtask
+
+    // Read a profile and compare it with the model; put the model's value back
+    // if a write that the node should have ignored changed it
+    task check_profile_kept(int profile, string what);
+      logic [31:0] value;
+      int status;
+      ring_access(OPCODE_READ, profile_address(profile), 32'h0, status, value);
+
+      // Read again after a busy answer, which shows an access left running
+      if (status == STATUS_BUSY) begin
+        fail($sformatf("%s: read of PROFILE %0d answered busy", what, profile));
+        wait_ring(20);
+        ring_access(OPCODE_READ, profile_address(profile), 32'h0, status, value);
+      end
+      if (status != STATUS_DONE) begin
+        fail($sformatf("%s: read of PROFILE %0d answered %s", what, profile, status_name(status)));
+      end else if (value != 32'(model.profile_shift[profile])) begin
+        fail($sformatf("%s: PROFILE %0d reads %0d, expected %0d, so the ignored write ran", what,
+                       profile, value, model.profile_shift[profile]));
+        load_profile(profile, int'(model.profile_shift[profile]));
+      end
+    endtask
+
+    // Ring reset asserted shortly before a ring edge and held six ring cycles,
+    // with a PROFILE 6 write for the node sampled at the first or second edge
+    task ring_reset_before_edge(int sample_edge, real lead, int parity);
+      int tag;
+      int assert_edge;
+      string what;
+
+      set_parity(parity);
+      what = $sformatf("ring reset %0d ps before an edge, PROFILE 6 write at edge %0d after the assertion",
+                       int'(lead * 1000.0), sample_edge);
+      $display("%s, %0d accesses done", what, core_accesses);
+      while (ring_plan_valid.size() > 0) begin
+        @(posedge ring_clk);
+      end
+
+      // Queue the write behind idle cycles, then assert before the next edge
+      @(posedge ring_clk);
+      for (int e = 1; e < sample_edge; e++) begin
+        ring_push(0, '0);
+      end
+      ring_send(OPCODE_WRITE, profile_address(6), {28'd0, ~model.profile_shift[6]}, 0, tag);
+      own[tag].discarded = 1;
+      #(RING_PERIOD - lead);
+      ring_rst_n = 1'b0;
+      -> drive_pins;
+      node_buffer_valid = 0;
+      assert_edge = ring_edge;
+      fork
+        watch_ring_quiet(what);
+        begin
+          #(6 * RING_PERIOD);
+          ring_rst_n = 1'b1;
+          -> drive_pins;
+        end
+      join
+      if (own[tag].taken_edge != assert_edge + sample_edge) begin
+        fail($sformatf("bench timing: %s sampled at edge %0d after the assertion", what,
+                       own[tag].taken_edge - assert_edge));
+      end
+      check_profile_kept(6, what);
+    endtask
+
+    // Ring reset pulse inside one ring period, with one word sampled at a
+    // given edge after the release: a PROFILE 5 write for the node, or a
+    // request for the node three hops on
+    task ring_reset_short_pulse(real width, int sample_edge, bit passing);
+      logic [63:0] word;
+      int tag;
+      int start_edge;
+      string what;
+
+      what = $sformatf("%0.1f ns ring reset pulse, %s at edge %0d after the release", width,
+                       passing ? "request for another node" : "PROFILE 5 write", sample_edge);
+      $display("%s", what);
+      while (ring_plan_valid.size() > 0) begin
+        @(posedge ring_clk);
+      end
+
+      // Queue the word behind idle cycles, then pulse 60 ps after the edge
+      @(posedge ring_clk);
+      for (int e = 1; e < sample_edge; e++) begin
+        ring_push(0, '0);
+      end
+      if (passing) begin
+        word = make_ring_word(0, 3, OPCODE_READ, 0, PASSING_TAG, 16'hBEEF, 32'hFEED_0000 | 32'(sample_edge));
+        ring_push(1, word);
+      end else begin
+        ring_send(OPCODE_WRITE, profile_address(5), {28'd0, ~model.profile_shift[5]}, 0, tag);
+        own[tag].discarded = 1;
+      end
+      #0.06;
+      ring_rst_n = 1'b0;
+      -> drive_pins;
+      node_buffer_valid = 0;
+      start_edge = ring_edge;
+      fork
+        watch_ring_quiet(what);
+        begin
+          #(width);
+
+          // The ring loop counts release edges only at edges, so restart
+          // the count here: no edge saw this reset
+          ring_release_edges = 0;
+          ring_rst_n = 1'b1;
+          -> drive_pins;
+        end
+      join
+      if (!passing) begin
+        if (own[tag].taken_edge != start_edge + sample_edge) begin
+          fail($sformatf("bench timing: %s sampled at edge %0d after the release", what,
+                         own[tag].taken_edge - start_edge));
+        end
+        check_profile_kept(5, what);
+      end
+    endtask
+
+    // Ring resets next to the node's edges, with the block idle
+    task ring_reset_near_edges();
+      real widths[3] = '{0.2, 3.4, 6.6};
+      load_profile(5, 2);
+      load_profile(6, 4);
+
+      // Assert before the edge that samples the write
+      ring_reset_before_edge(1, 0.03, 0);
+      ring_reset_before_edge(1, 3.0, 1);
+      ring_reset_before_edge(2, 0.03, 1);
+      ring_reset_before_edge(2, 3.0, 0);
+
+      // Pulse between two edges, the word at each of the first four edges after it
+      foreach (widths[i]) begin
+        for (int sample_edge = 1; sample_edge <= 4; sample_edge++) begin
+          ring_reset_short_pulse(widths[i], sample_edge, 0);
+          ring_reset_short_pulse(widths[i], sample_edge, 1);
+        end
+      end
+      wait_ring(4);
+      check_profile_kept(5, "ring reset pulses");
+      check_profile_kept(6, "ring resets before an edge");
+    endtask
+
     task test_ring_reset();
       logic [31:0] value;
       load_work_tables();
@@ -2165,6 +2438,7 @@ module ribble_flp_tb;
       ring_reset_round(1, RING_PROFILE);
       ring_reset_round(0, RING_PROFILE);
       drain();
+      ring_reset_near_edges();
       set_ready(100);
       $display("background traffic at full load");
       clear_measurements();

@@ -388,7 +388,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
      // The link restores 128 credits for each queue, and the queues take them all
      task check_restored_credits();
        int split[4] = '{FORMAT_SPLIT_THREE, FORMAT_SPLIT_THREE, FORMAT_SPLIT_THREE, FORMAT_SPLIT_THREE};
-@@ -2012,11 +2086,18 @@
+@@ -2120,11 +2194,18 @@
        end
        drain();
        check_counters();
@@ -408,7 +408,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
        logic [31:0] value;
        int status;
        int tag;
-@@ -2063,6 +2144,9 @@
+@@ -2171,6 +2252,9 @@
        ring_rst_n = 1'b0;
        -> drive_pins;
        node_buffer_valid = 0;
@@ -418,7 +418,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
        #0.05;
        if (ring_out_valid !== 1'b0) begin
          fail("ring_out_valid not low at once after the ring reset assertion");
-@@ -2085,7 +2169,11 @@
+@@ -2193,7 +2277,11 @@
        wait_ring(3);
        ring_send(OPCODE_WRITE, profile_address(7), 32'd14, 0, ignored_tag);
        own[ignored_tag].discarded = 1;
@@ -431,7 +431,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
  
        // End the traffic once the core has seen the read, so that the discarded
        // write is granted while the read waits for its answer. Ended earlier, the
-@@ -2099,6 +2187,9 @@
+@@ -2207,6 +2295,9 @@
        end
        if (in_flight == RING_IDLE) begin
          ring_finish(first_tag, value);
@@ -441,7 +441,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
        end else begin
          ring_wait(first_tag, status, value);
        end
-@@ -2189,6 +2280,20 @@
+@@ -2463,6 +2554,20 @@
        drain();
        ring_read(desc_address(1, 9, 0), value);
        check_counters();
@@ -462,7 +462,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
      endtask
  
      // Registers, staging and the ring chain
-@@ -2714,6 +2819,104 @@
+@@ -2988,6 +3093,104 @@
        ring_read(ADDRESS_STATUS, value);
      endtask
  
@@ -567,7 +567,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
      // Stalled consumers overflow the queues
      task test_overflow();
        logic [31:0] value;
-@@ -2735,9 +2938,11 @@
+@@ -3009,9 +3212,11 @@
                              FORMAT_TRIPLE_Q0, FORMAT_EACH, FORMAT_EACH, FORMAT_EACH,
                              FORMAT_EMPTY, FORMAT_EMPTY, FORMAT_EMPTY, FORMAT_EMPTY,
                              FORMAT_HIGH_PAIR, FORMAT_HIGH_PAIR, FORMAT_HIGH_PAIR, FORMAT_HIGH_PAIR};
@@ -579,7 +579,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
  
        // The second of two messages in lanes 0 and 2 is dropped, right behind the fill
        overflow_q0(127, lanes_zero_two, 0);
-@@ -2746,6 +2951,17 @@
+@@ -3020,6 +3225,17 @@
        overflow_q0(126, part_lane, 6);
        check_counters();
  
@@ -597,7 +597,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
        ready_percent[0] = 0;
        ready_percent[1] = 100;
        ready_percent[2] = 0;
-@@ -2776,6 +2992,9 @@
+@@ -3050,6 +3266,9 @@
        set_ready(100);
        drain();
        restore_credits();
@@ -607,7 +607,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
  
        // Clear the flags one at a time
        ring_write(ADDRESS_STATUS, 32'h0000_0000);
-@@ -2816,6 +3035,14 @@
+@@ -3090,6 +3309,14 @@
        restore_credits();
        ring_write(ADDRESS_STATUS, 32'h0000_0008);
        ring_read(ADDRESS_STATUS, value);
@@ -622,7 +622,7 @@ diff -ruN a/tb/ribble_flp_tb.sv b/tb/ribble_flp_tb.sv
  
        // A core reset clears the rest
        pulse_core_reset(20);
-@@ -3328,6 +3555,7 @@
+@@ -3602,6 +3829,7 @@
        core_judging = 0;
        ring_judging = 0;
        core_reset_event = 0;
