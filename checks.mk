@@ -16,17 +16,18 @@ CHECK_SPEF ?= $(EXTRACTED_SPEF)
 .PHONY: checks test_checks_final check_equivalence check_equivalence_place test_checks_equivalence \
   check_cells test_checks_cells check_scan_shift test_checks_scan_shift check_reset_x \
   check_reset_x_rtl test_checks_reset_x check_bist test_checks_bist check_clock test_checks_clock \
-  check_power test_checks_power check_collisions test_check_collisions
+  check_power test_checks_power check_collisions test_check_collisions check_reset_mask \
+  test_checks_reset_mask
 
 # Every check of the final netlist and database, one at a time
 checks: check_equivalence check_scan_shift check_reset_x_rtl check_reset_x check_cells check_clock \
-  check_power check_bist
+  check_power check_bist check_reset_mask
 
 # The checks' own tests. Those of the clock and memory test need the final
 # layout and take minutes.
 test_checks: test_checks_equivalence test_checks_cells test_checks_scan_shift test_checks_reset_x \
   test_checks_power
-test_checks_final: test_checks_clock test_checks_bist
+test_checks_final: test_checks_clock test_checks_bist test_checks_reset_mask
 
 $(CHECK_LOG_DIR):
 	mkdir -p $$(readlink -m $(CHECK_LOG_DIR))
@@ -220,6 +221,26 @@ test_checks_clock: THREADS = $(CHECK_THREADS)
 test_checks_clock: $(CHECK_SPEF) | $(CHECK_LOG_DIR)
 	@! $(call clock_check,bad,tests/cases/check_clock_bad.tcl)
 	grep -q "clock: FAIL  core_clk skew" $(CHECK_LOG_DIR)/clock_bad.log
+
+# The reset pins' bound through the asynchronous stages of their
+# synchronizers, which the timer skips unless told, to every register and
+# port that the masks reach
+MASK_SDC = constraints/$(DESIGN).func.sdc
+MASK_BOUND = 1000
+reset_mask_check = CHECK_DATABASE=$(CHECK_DATABASE) CHECK_SPEF=$(CHECK_SPEF) MASK_SDC=$(MASK_SDC) MASK_BOUND=$(MASK_BOUND) \
+  MASK_REPORT=$(CHECKS_DIR)/reset_mask_$(1).txt MASK_HOOK=$(2) $(PNR_RUN) scripts/check_reset_mask.tcl \
+  2>&1 | tee $(CHECK_LOG_DIR)/reset_mask_$(1).log
+
+check_reset_mask: THREADS = $(CHECK_THREADS)
+check_reset_mask: $(CHECK_SPEF) | $(CHECK_LOG_DIR)
+	@$(call reset_mask_check,$(basename $(notdir $(CHECK_DATABASE))),)
+
+# See the check fail once the ring reset's bound is 50 ps
+test_checks_reset_mask: THREADS = $(CHECK_THREADS)
+test_checks_reset_mask: $(CHECK_SPEF) | $(CHECK_LOG_DIR)
+	@! $(call reset_mask_check,bad,tests/cases/check_reset_mask_bad.tcl)
+	grep -q "reset_mask: FAIL  ring_rst_n" $(CHECK_LOG_DIR)/reset_mask_bad.log
+	grep -q "reset_mask: pass  core_rst_n" $(CHECK_LOG_DIR)/reset_mask_bad.log
 
 # Idle and quarter-load power against full load, from the testbench's
 # activity on the netlist and the parasitics of the routed database. The
