@@ -15,8 +15,10 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Macro power when accessed every cycle, as at full load
+# Macro power when accessed every cycle, as at full load. Power and the
+# static IR drop are judged at the slow corner, where every target stands.
 [power]
+corner = "SS"
 macro_mw = { fakeram7_64x256 = 1.5, fakeram7_128x64 = 0.8 }
 
 # Core clock
