@@ -36,6 +36,12 @@ set height_step [expr {8 * $row_height}]
 set width_step $macro_grid_x
 set core_height [expr {ceil($core_height / $height_step) * $height_step}]
 set core_width [expr {ceil($core_width / $width_step) * $width_step}]
+puts [format "floorplan: planned core %.3f x %.3f um" $core_width $core_height]
+
+# Keep a released outline, if the settings give one
+if {[info exists kept_core_size]} {
+  lassign $kept_core_size core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \

@@ -35,7 +35,8 @@ proc clock_tree_nets {} {
 # that the timer has shown so far, and the net that comes nearest to the
 # aim is kept. With routes, each try routes the changed nets again.
 proc hang_macro_clock {pin tree_nets target parasitics} {
-  global macro_clock_buffer macro_clock_reach macro_clock_trials macro_buffer_delay macro_buffer_offset
+  global macro_clock_buffer macro_clock_reach macro_clock_trials macro_buffer_delay macro_buffer_offset \
+    macro_clock_tolerance
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set wire_resistance 0.0193
@@ -107,10 +108,73 @@ proc hang_macro_clock {pin tree_nets target parasitics} {
   try_macro_clock $buffer $name $x $y $parasitics
   puts [format "macro clocks: %s from %s at %.1f ps (aim %.1f, %d nets tried)" \
     $macro $name [get_property [get_pins $macro/clk] arrival_max_rise] $target $trial]
+
+  # Put a second buffer behind the first where even the best net clocks the
+  # SRAM early, because no net of a later arrival lies within reach
+  set arrival [get_property [get_pins $macro/clk] arrival_max_rise]
+  set delay_name ${buffer_name}_delay
+  if {$target - $arrival > $macro_clock_tolerance && [$block findInst $delay_name] eq "NULL"} {
+    add_macro_clock_delay $buffer $pin $delay_name $parasitics
+    set delayed [get_property [get_pins $macro/clk] arrival_max_rise]
+    if {abs($delayed - $target) < abs($arrival - $target)} {
+      puts [format "macro clocks: %s behind a second buffer at %.1f ps" $macro $delayed]
+    } else {
+      remove_macro_clock_delay $buffer $pin $delay_name $parasitics
+      puts [format "macro clocks: %s kept at %.1f ps, a second buffer gave %.1f ps" \
+        $macro $arrival $delayed]
+    }
+  }
+}
+
+# Insert a buffer between an SRAM clock buffer and its pin, beside the first
+proc add_macro_clock_delay {buffer pin delay_name parasitics} {
+  global macro_clock_buffer macro_buffer_offset
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {$parasitics eq "global_routing"} {
+    global_route -start_incremental
+  }
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $delay_name]
+  set delay_net [odb::dbNet_create $block ${delay_name}_net]
+  $delay_net setSigType CLOCK
+  set output_net [[$buffer findITerm Y] getNet]
+  $pin disconnect
+  [$delay findITerm A] connect $output_net
+  [$delay findITerm Y] connect $delay_net
+  $pin connect $delay_net
+  lassign [$buffer getLocation] x y
+  $delay setLocation [expr {$x + round($macro_buffer_offset * $dbu)}] $y
+  $delay setPlacementStatus PLACED
+  if {$parasitics eq "global_routing"} {
+    detailed_placement
+    global_route -end_incremental
+  }
+  estimate_parasitics -$parasitics
+}
+
+# Take the second buffer out again
+proc remove_macro_clock_delay {buffer pin delay_name parasitics} {
+  set block [ord::get_db_block]
+  if {$parasitics eq "global_routing"} {
+    global_route -start_incremental
+  }
+  set delay [$block findInst $delay_name]
+  set delay_net [[$delay findITerm Y] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  $pin disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $delay_net
+  $pin connect $output_net
+  if {$parasitics eq "global_routing"} {
+    detailed_placement
+    global_route -end_incremental
+  }
+  estimate_parasitics -$parasitics
 }
 
 # Move an SRAM clock buffer onto a tree net and time it
 proc try_macro_clock {buffer net_name x y parasitics} {
+  global macro_buffer_offset
   set block [ord::get_db_block]
   set input [$buffer findITerm A]
   if {$parasitics eq "global_routing"} {
@@ -122,6 +186,11 @@ proc try_macro_clock {buffer net_name x y parasitics} {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  set delay [$block findInst [$buffer getName]_delay]
+  if {$delay ne "NULL"} {
+    $delay setLocation [expr {$x + round($macro_buffer_offset * [$block getDbUnitsPerMicron])}] $y
+    $delay setPlacementStatus PLACED
+  }
   if {$parasitics eq "global_routing"} {
     detailed_placement
     global_route -end_incremental

@@ -26,7 +26,7 @@ set macro_clock_reach 120
 
 # Tree nets tried for each SRAM clock, and the distance from the aim
 # beyond which the global routes have it hung again
-set macro_clock_trials 8
+set macro_clock_trials 16
 set macro_clock_tolerance 10
 
 # Clock the SRAMs this much before the mean register arrival, which gives

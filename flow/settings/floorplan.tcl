@@ -5,6 +5,11 @@ set core_utilization 0.48
 set core_aspect 1.3
 set core_margin 2.16
 
+# Keep the outline of release 1.3, so that the footprint, pins and macro
+# places stay those of its views. The planned outline is 0.432 um wider
+# for the netlist with the reset masks, which fills this one to 47.9%.
+set kept_core_size {288.144 222.480}
+
 # Queue bank rows along the north and south edges
 set bank_channel 20.0
 
