@@ -258,8 +258,15 @@ taken in the same way, but a port transfers at most one message a cycle, so
 a queue that receives more than one message a cycle on average fills until
 the partner's credits hold the link back. The latency is counted from the
 ``core_clk`` edge that samples a beat at the pins to the edge at which the
-beat's first message for a queue is presented with ``qN_valid`` high, at an
-empty queue. It is 8 cycles, against the specification's limit of 12.
+beat's first message for a queue is presented with ``qN_valid`` high, at a
+queue that has transferred every message of earlier beats by the edge that
+samples the beat. It is 8 cycles, against the specification's limit of 12.
+
+A run of beats that each bring one queue three or four lanes writes both of
+its banks in every cycle, so its port can pause, with messages held, until
+the run ends. Nothing is lost or reordered. Otherwise a message that a queue
+holds is presented by edge b + 9 of its beat or the edge after the previous
+transfer, whichever is later.
 
 Register ring
 -------------
@@ -293,17 +300,23 @@ or two while the node's insertion buffer is in use. When an answer is ready
 in a cycle in which a word also passes, the answer leaves first and the
 passing word waits in the one-word insertion buffer. The buffer empties in
 the next cycle that brings no word or brings a request that the node takes.
-The node runs one access at a time. A request that it takes while an access
-is running is answered busy at once.
+The node runs one access at a time. An access ends when its answer is
+ready, so a request that arrives in the cycle in which the answer leaves
+starts a new access. A request that the node takes while an access is
+running is answered busy. A busy answer leaves one ``ring_clk`` cycle after
+its request arrives, as a passing word does.
 
 Accesses
 ~~~~~~~~
 
 The node hands each access to the core. Register accesses complete within
-ten ``core_clk`` cycles. A descriptor access waits for a cycle in which its
-table is not read for a beat. If 256 ``core_clk`` cycles pass without one, as
-under full load, the access is dropped and answered busy, and the table is
-unchanged. Software retries busy accesses, and loads descriptors between
+ten ``core_clk`` cycles. At the rated clocks the answer to a register access
+leaves the node three ``ring_clk`` cycles after its request arrives. A
+descriptor access waits for a cycle in which its table is not read for a
+beat. If 256 ``core_clk`` cycles pass without one, as under full load, the
+access is dropped and answered busy, and the table is unchanged. The 256
+cycles are those that end at the fifth to the 260th ``core_clk`` edge after
+the ring edge that takes the request. Software retries busy accesses, and loads descriptors between
 flits or on an idle link.
 
 The four tables are read together, for a beat sampled at the pins at edge t
@@ -420,13 +433,13 @@ messages of one queue at one edge               place counts for drops from
                                                 the next edge
 a transfer that empties a queue and a new       the new message follows the
 message for it                                  transferred one in order
-write and read of one queue bank in one cycle   the read wins and the write
-                                                waits, which is not seen at
-                                                the port. Order is kept and
-                                                full load still pops every
-                                                cycle
+write and read of one queue bank in one cycle   the read wins while the
+                                                queue's write register can
+                                                take the write that waits.
+                                                Order is kept and full load
+                                                still pops every cycle
 ring access during a core reset                 answered error
-request to a node with an access running        answered busy at once
+request to a node with an access running        answered busy
 answer ready while a word passes                the answer leaves first
 =============================================== =============================
 
@@ -436,11 +449,15 @@ the drops of a beat sampled at edge b.
 Resets
 ------
 
-Each reset masks its domain's output valids as soon as it is asserted. The
-domain's logic is reset synchronously from the second rising edge of its
-clock after the assertion to the fourth rising edge after the release, so
-both edges of the internal reset are synchronous. The domain takes its first
-input word at the fifth rising edge after the release.
+Each reset masks its domain's output valids as soon as it is asserted, and
+until its logic's reset ends. The logic is reset synchronously from the
+second rising edge of its clock after the assertion to the fourth rising
+edge after the release. The internal reset rises at the second rising edge
+after the assertion, so the logic's state is first cleared at the third, and
+an access that the core completes before that edge is answered done. The
+domain takes its first input word at the fifth rising edge after the
+release. This holds for a pulse of any width, also one that falls between
+two edges.
 
 Core reset
 ~~~~~~~~~~
@@ -449,7 +466,8 @@ From the assertion of ``core_rst_n`` every ``qN_valid`` is low. The core's
 synchronous reset empties the pipeline and every queue at once, clears the
 match enables, the overflow flags, the error counters, the drop counters
 (release 1.2) and the memory test results. The match values, masks and
-profile numbers, the profile table and the descriptor tables are kept.
+profile numbers, the profile table, the descriptor tables and the staging
+register (S0, S1) are kept.
 Beats that arrive from the assertion until the fourth edge after the release
 are dropped and are counted neither as framing errors nor, in release 1.2,
 as drops.
@@ -465,18 +483,21 @@ In the first cycle after the reset the queues are empty and every
 ``qN_valid`` is low, so a consumer that holds its ``qN_ready`` high then
 transfers nothing. The first transfer after the reset carries the first
 message of a beat taken after the reset, at the fifth rising edge after the
-release or later. For such a beat sampled at edge t, that message is
-presented at edge t + 8 and transferred at edge t + 9 at the earliest, which
-is the 14th rising edge after the release.
+release or later. Because the reset clears the match enables, the first
+message after it comes from the first flit that is matched after software
+has enabled an entry again.
 
 Ring reset
 ~~~~~~~~~~
 
-From the assertion of ``ring_rst_n``, ``ring_out_valid`` is low and ring
-words arriving at the node are ignored. The node forgets its insertion
-buffer and whether it waits for an answer. An access that the node had
-handed to the core before the reset runs once in the core, and its answer is
-discarded. After the release, a request for the node
+From the assertion of ``ring_rst_n`` to the fourth rising edge after the
+release, ``ring_out_valid`` is low and ring words arriving at the node are
+ignored, words for other nodes too. The assertion reaches the node's
+registers within 1 ns of the pin, so a request that the node samples less
+than 1 ns after the assertion can still be taken, as one taken before it.
+The node forgets its insertion buffer and whether it waits for an answer.
+An access whose request the node took before the assertion runs once in the
+core, and its answer is discarded. After the release, a request for the node
 that arrives while a discarded access is still running in the core is
 answered busy. Parsing goes on through a ring reset, and the drop counters
 of release 1.2 keep their values and go on counting.
@@ -527,4 +548,5 @@ entry. This holds too when the entry has lost its bank to a read and is
 written from the queue's write register in a later cycle, which may have no
 beat at any stage, no pop and no memory test access. A write and a read of
 one queue can therefore meet on one bank, which the requirements rule out.
-The read wins and the write waits, and full load still pops every cycle.
+The read wins while the queue's write register can take the write that
+waits, and full load still pops every cycle.

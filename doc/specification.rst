@@ -368,14 +368,33 @@ own reset. This also gives the toggle and the core's acknowledge known values
 after power-up, when both resets are asserted together.
 
 Each reset pin feeds a reset synchronizer of four flops. The first two are
-asserted asynchronously and released on the clock, and their output masks
-only the domain's output valids (``qN_valid`` or ``ring_out_valid``). The
-logic's reset comes from two further flops, so that both its assertion and
-its release are synchronous. This keeps a reset that is asserted just before
-a clock edge from reaching the descriptor macros' enable and write pins or a
-clock gate's enable within that cycle, where it could corrupt the descriptor
-tables, which a core reset keeps. However short the reset pulse, the logic's
-reset lasts at least two clock edges. Every clock gate in front of a flop with
+asserted asynchronously and released on the clock. The logic's reset comes
+from two further flops, so that both its assertion and its release are
+synchronous. This keeps a reset that is asserted just before a clock edge
+from reaching the descriptor macros' enable and write pins or a clock gate's
+enable within that cycle, where it could corrupt the descriptor tables,
+which a core reset keeps. However short the reset pulse, the logic's reset
+lasts at least two clock edges. The mask is the AND of the second and the
+fourth flop, so it falls at the assertion and rises only when the logic's
+reset ends. A mask of the second flop alone would open, after a pulse
+between two edges, at the edge at which the logic's reset starts, one cycle
+before the logic is cleared.
+
+The mask gates the domain's output valids (``qN_valid`` or
+``ring_out_valid``) and, in the ring node, the take of ring words. There it
+reaches only plain flops: the output and buffer valids, the request toggle
+and the access state. The node's clock gates, its stored request word and
+its data see the raw word, so an assertion that reaches the toggle as it
+samples cannot hand the core a stale word. The asynchronous paths from each
+reset pin through its synchronizer's second flop are bound to one core
+period (1 ns) at the slow corner, the pin's bound in the constraints. The
+timer skips preset and clear arcs by default, so ``make check_reset_mask``
+times them on the routed layout. A request that the node samples within
+that bound after the assertion can be taken, and counts as taken before it.
+The core takes no input through the mask. A beat or a ring access that it
+takes at the first or second edge after the assertion is cleared by the
+logic's reset at the third edge, or completes before it and is answered
+done, so the descriptor macros see only the synchronous reset. Every clock gate in front of a flop with
 a reset value opens while its reset is asserted, so that gated flops are reset
 too. The RTL uses synchronous resets everywhere else, because the ASAP7 scan
 flops have no asynchronous reset.
