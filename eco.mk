@@ -79,9 +79,13 @@ $(ECO_PATCH_STAMP): | $(ECO_BASE_STAMP) $(ECO_SOURCE_STAMP)
 	  --out $(ECO_PATCH) --report $(ECO_DIR)/patch.rpt 2>&1 | tee $(ECO_LOG_DIR)/eco_patch.log
 	touch $@
 
+# Router settings of the change's repair
+PNR_ECO_HOOKS := tools/eco_hooks.tcl
+export PNR_ECO_HOOKS
+
 # Patch, placement of the new cells and scan stitching on the final
 # database of f6
-ECO_PLACE_INPUTS := $(SETUP_FILES) flow/eco_place.tcl flow/settings/eco.tcl flow/scan.tcl \
+ECO_PLACE_INPUTS := $(SETUP_FILES) flow/eco_place.tcl flow/settings/eco.tcl $(PNR_ECO_HOOKS) flow/scan.tcl \
   flow/settings/scan.tcl flow/report.tcl
 ECO_PLACE_HASH := $(call content_hash,$(ECO_PLACE_INPUTS),$(ECO_PATCH_HASH) $(CTS_DONT_USE))
 ECO_PLACE_STAMP := $(ECO_STAMP_DIR)/eco_place.$(ECO_PLACE_HASH)
@@ -96,7 +100,7 @@ $(ECO_PLACE_STAMP): | $(ECO_PATCH_STAMP) $(ECO_SPEF_STAMP)
 	touch $@
 
 # Incremental global and detailed routing of the changed nets, and repair
-ECO_ROUTE_INPUTS := $(SETUP_FILES) flow/eco_route.tcl flow/settings/route.tcl flow/report.tcl \
+ECO_ROUTE_INPUTS := $(SETUP_FILES) flow/eco_route.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/report.tcl $(PNR_ECO_HOOKS) \
   $(PNR_ROUTE_HOOKS)
 ECO_ROUTE_HASH := $(call content_hash,$(ECO_ROUTE_INPUTS),$(ECO_PLACE_HASH))
 ECO_ROUTE_STAMP := $(ECO_STAMP_DIR)/eco_route.$(ECO_ROUTE_HASH)

@@ -409,8 +409,11 @@ estimate_parasitics -placement
 record_added eco design {
   repair_design
 }
+if {$::env(PNR_ECO_HOOKS) ne ""} {
+  source $::env(PNR_ECO_HOOKS)
+}
 record_added eco setup {
-  repair_timing -setup -setup_margin $setup_margin {*}$eco_setup_repair_options
+  repair_timing -setup -setup_margin $eco_place_setup_margin {*}$eco_setup_repair_options
 }
 puts "eco: [expr {[llength [$block getInsts]] - $before_repair}] cells added by repair"
 foreach inst [$block getInsts] {

@@ -90,6 +90,9 @@ foreach path [find_timing_paths -path_delay min -scenes fast -slack_max [expr {$
   }
 }
 puts "eco: [llength $freed] nets of the start freed for hold repair"
+if {$::env(PNR_ECO_HOOKS) ne ""} {
+  source $::env(PNR_ECO_HOOKS)
+}
 if {$::env(PNR_ROUTE_HOOKS) ne ""} {
   record_added eco timing {
     source $::env(PNR_ROUTE_HOOKS)

@@ -32,6 +32,11 @@ foreach flavour {L R SL} {
 # with the RTL left 39 counter bits undecided by its proof.
 set eco_setup_repair_options {-skip_pin_swap}
 
+# Setup aim of the new logic on placement estimates. Its long paths read
+# 58 ps worse on the extracted routes than on the estimates in run e10,
+# and the routed repair does not take up a miss of over 4% of the period.
+set eco_place_setup_margin 40
+
 # The nets of the start into ends within this many ps of the hold aim are
 # freed for hold repair on the extracted wires
 set eco_hold_reach 5.0
