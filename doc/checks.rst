@@ -42,6 +42,9 @@ check_clock               insertion delay at most 350 ps and skew  routed databa
 check_power               idle power at most 15% and quarter-load  netlist, routed database
                           power at most 40% of full load, slow
                           corner
+check_reset_mask          every register and port that a reset's   routed database
+                          asynchronous mask reaches is within 1 ns
+                          of the reset pin, slow corner
 check_bist                the bench's memory test passes           netlist
 check_floorplan           outline, macros, pins, chains and        ``4_place.odb``
                           layers
@@ -87,16 +90,16 @@ the final netlist or layout runs in CI, because CI builds no final layout.
 
 ``make checks`` runs, one at a time, ``check_equivalence``,
 ``check_scan_shift``, ``check_reset_x_rtl``, ``check_reset_x``,
-``check_cells``, ``check_clock``, ``check_power`` and ``check_bist`` on the
-final netlist and layout.
+``check_cells``, ``check_clock``, ``check_power``, ``check_bist`` and
+``check_reset_mask`` on the final netlist and layout.
 
 ``make signoff`` first runs ``bump_sources --check`` and stops if it fails.
 It then builds the views with their checks, runs ``make checks`` and
 ``check_floorplan``, and runs the whole sign-off. The sign-off runs even when
 a project check has failed, and ``make signoff`` then exits non-zero.
 
-Only on request run ``test_checks_final`` (the tests of the clock and memory
-test checks), ``test_views`` (the tests of the view checks) and
+Only on request run ``test_checks_final`` (the tests of the clock, memory
+test and reset mask checks), ``test_views`` (the tests of the view checks) and
 ``compare_views``, which reports port paths of the timing models beside those
 of the routed block and judges nothing.
 
@@ -250,20 +253,29 @@ Bump sources
 The sign-off IR-drop check feeds each rail at the points listed in
 ``signoff/ribble_flp.sources.toml``, which the sign-off configuration
 includes. ``scripts/bump_sources.py`` derives them from the vertical M9
-straps in the routed DEF. It lays a 50 um grid over the die, with VDD in the
-rows at y = 25, 75, 125 um and so on and VSS in the rows between them, and
-puts each bump on the nearest M9 strap of its net. ``make bump_sources``
-writes the file. With ``--check`` the script writes nothing and fails when
-the file differs from what the layout gives, and ``make signoff`` runs it so
-before anything else.
+straps in the routed DEF. It puts the bump sites on a 50 um array centred
+on the die, with as many columns and rows as fit a quarter pitch from the
+edges (6 by 5 on the block), VDD and VSS alternating like a checkerboard,
+and feeds each site at the nearest M9 strap of its net that reaches the
+site's y. It fails when no strap of the net reaches a site. ``make
+bump_sources`` writes the file. With ``--check`` the script writes nothing
+and fails when the file differs from what the layout gives, and ``make
+signoff`` runs it so before anything else.
 
-The script does not check that a bump lies within its strap's length. The
-die of f6 is 226.8 um tall, so the script puts a fifth VDD row at
-y = 225 um, beyond the ends of the M9 straps at y = 224.649 um. This was
-read from the final DEF of f6, and the script was not run on it. The
-committed file was written from f5 and has four VDD rows, so the check in
-``make signoff`` fails on f6 until ``make bump_sources`` writes the file
-again.
+Reset masks
+~~~~~~~~~~~
+
+Each reset's mask falls at the assertion through the asynchronously cleared
+second flop of its synchronizer, and in the ring node it reaches the take
+logic as well as ``ring_out_valid``. The timer skips preset and clear arcs by
+default, so ``scripts/check_reset_mask.tcl`` enables them on the routed
+database with its extracted parasitics at SS, reads the functional mode's
+constraints and finds every path from ``core_rst_n`` and ``ring_rst_n``
+through the second flop's output. A register passes on the pin's bound of
+the constraints (``set_max_delay 1000`` from the pin), and a port passes
+when the arrival from the pin is within the same 1 ns, since its output
+delay belongs to the clock. A pin without such a path fails. The paths go to
+``build/checks/reset_mask_final.txt``.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -362,6 +374,9 @@ test_checks_power         ``power_bad/``, reports whose idle and quarter-load
                           quarter load within its limit
 test_checks_bist          ``bist_bad_plusargs.txt``, a stuck bit in one queue
                           bank that the run does not expect
+test_checks_reset_mask    ``check_reset_mask_bad.tcl``, a 50 ps bound on the
+                          ring reset, which the ring pin's registers miss
+                          while the core pin passes
 test_check_collisions     two copies of ``rtl/flp_config.sv`` that
                           ``sed`` patches in the build folder, one whose
                           STATUS clear wins over a drop in the same cycle
@@ -375,8 +390,8 @@ test_clock_mux            ``clock_mux_bad.v``, a ring reset synchronizer
                           clocked from ``ring_clk`` with no test clock mux
                           (``clock_mux_good.v`` passes first)
 test_bump_sources         ``bump_sources_bad.toml``, sources with one VDD
-                          bump of the second row misplaced, against the
-                          small layout ``bump_sources.def``
+                          bump of the second row 5 um off its strap,
+                          against the small layout ``bump_sources.def``
 test_views                ``abstract_bad.lef`` against ``abstract_case.def``
                           (too tall, a pin missing, VDD on M9 alone, M8
                           obstructed), ``pin_order_bad.csv`` (a pin on the
@@ -391,6 +406,7 @@ of the bump sources, the cell count and the clock mux look only at the exit
 status, so a crash of those scripts would pass as the expected failure.
 
 ``make test_checks`` runs the quick ones, the floorplan check's test
-included, and CI runs it. ``make test_checks_final`` runs those of the clock
-and the memory test, which need the final layout and take minutes.
+included, and CI runs it. ``make test_checks_final`` runs those of the clock,
+the memory test and the reset mask, which need the final layout and take
+minutes.
 ``make test_views`` runs those of the views.
