@@ -225,11 +225,11 @@ bump_sources: $(FINAL_STAMP)
 	$(PYTHON_EXE) scripts/bump_sources.py $(RESULTS_DIR)/final.def signoff/$(DESIGN).sources.toml
 
 # Picture of the static IR drop that the last whole sign-off run solved, at
-# the typical corner's 0.7 V, coloured from no drop to the limit
+# the slow corner's 0.63 V, coloured from no drop to the limit
 IR_DIR ?= build/signoff/$(DESIGN)/ir
 ir_map:
 	$(PYTHON_EXE) scripts/ir_map.py --vdd $(IR_DIR)/VDD.voltage.csv --vss $(IR_DIR)/VSS.voltage.csv \
-	  --supply 0.7 --limit-pct 2.4 --scale 1.5 --out doc/ir_map.png
+	  --supply 0.63 --limit-pct 2.4 --scale 1.5 --out doc/ir_map.png
 
 # Continuous integration, in about 20 minutes: the sign-off's checks of the
 # sources and of the patched copy with the drop counters, beside the flow

@@ -331,18 +331,19 @@ Power
 
 The supply pins ``VDD`` and ``VSS`` are the M8 and M9 stripes of a mesh
 that covers the whole block. M8 runs horizontally and M9 vertically, each
-with a VDD and a VSS stripe of 1.6 um width and 1.6 um spacing every
-10.8 um. The mesh steps down through M7 to straps on M5 and M6, to the M1
+with a VDD and a VSS stripe of 1.6 um width and 1.1 um spacing every
+5.4 um. The mesh steps down through M7 to straps on M5 and M6, to the M1
 and M2 rails and to the M4 supply pins of the twelve SRAM macros.
 
-The IR analysis feeds each rail from bumps on a 50 um grid. VDD is fed in
-rows at y = 25, 75, 125 um and so on, and VSS in the rows between them at
-y = 50, 100, 150 um and so on, with one point a row about every 50 um, each
-on the nearest M9 stripe of its net. ``make bump_sources`` derives these
-points from the routed layout and writes them to
-``signoff/ribble_flp.sources.toml``, and ``make signoff`` stops if that file
-no longer matches the layout. The supplies are ideal at those points. If
-your bump map differs, the drop must be analysed again.
+The IR analysis feeds the rails from 30 bump sites on a 50 um array,
+6 columns by 5 rows centred on the die, with VDD and VSS
+alternating like a checkerboard, so that every site is 50 um from its
+nearest neighbours. Each site feeds the nearest M9 stripe of its net at
+most 2.47 um from the site. ``make bump_sources`` derives these points
+from the routed layout and writes them to ``signoff/ribble_flp.sources.toml``,
+and ``make signoff`` stops if that file no longer matches the layout. The
+supplies are ideal at those points. If your bump map differs, the drop must
+be analysed again.
 
 The specification allows a static drop of 3% per rail at 1.25 times
 full-load power, which is 2.4% at full-load power. That is the block's own

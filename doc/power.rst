@@ -22,23 +22,25 @@ full load     2,497 cycles, a beat in every cycle, one message in every
 Results
 -------
 
-Layout f6, own checks on f6 (``make checks``), standard cells only, in mW.
+Layout n3, the base of the reset repair, own checks (``make checks`` at
+commit 53e8eaa), standard cells only, in mW.
 
 ======= ========= ========= ========= ========= ========= ========= ======= =======
 Corner  Run       Internal  Switching Leakage   Clock     Sequen.   Combin.  Total   Share
 ======= ========= ========= ========= ========= ========= ========= ======= =======
-SS      idle      2.295     2.168     0.858     4.353     0.617     0.352    5.322   12.1%
-SS      quarter   7.260     7.330     0.782     5.427     4.059     5.886    15.372  35.0%
-SS      full      21.199    22.017    0.708     8.727     13.838    21.360   43.925  100%
-TT      idle      2.513     2.824     0.104     4.734     0.639     0.068    5.441   10.1%
-TT      quarter   8.605     9.389     0.094     6.054     4.973     7.060    18.087  33.6%
-TT      full      25.693    28.065    0.085     10.062    17.328    26.453   53.843  100%
+SS      idle      2.617     2.243     0.859     4.739     0.615     0.365    5.719   13.5%
+SS      quarter   7.262     7.224     0.791     5.782     4.091     5.403    15.276  36.0%
+SS      full      20.255    21.446    0.718     8.982     13.975    19.462   42.419  100%
+TT      idle      2.842     2.919     0.107     5.162     0.632     0.075    5.868   11.3%
+TT      quarter   8.529     9.250     0.098     6.445     5.007     6.424    17.877  34.5%
+TT      full      24.416    27.321    0.089     10.335    17.489    24.002   51.826  100%
 ======= ========= ========= ========= ========= ========= ========= ======= =======
 
-Against the limits at the slow corner, idle power is 12.1% of full load
-(limit 15%) and quarter load 35.0% (limit 40%). Leakage at SS is about eight
-times the typical figure, while the dynamic power at 0.63 V is about 0.8
-times that at 0.7 V, so the ratios are higher at SS than at TT.
+Against the limits at the slow corner, idle power is 13.5% of full load
+(limit 15%) and quarter load 36.0% (limit 40%). With the drop counter change
+(layout e11) they are 13.7% and 36.2% of 42.74 mW. Leakage at SS is about
+eight times the typical figure, while the dynamic power at 0.63 V is about
+0.8 times that at 0.7 V, so the ratios are higher at SS than at TT.
 
 In idle no clock gate opens. Most of the idle power is the clock trunk
 above the gates, which switches every cycle, and the gates' own clock pins
@@ -63,31 +65,32 @@ What the figures leave out
 Static IR drop
 --------------
 
-The sign-off IR check solves both rails of layout f6 with the
-workload's standard-cell power and the macros' estimated access power, fed
-from 24 bump points a rail on the M9 straps, 50 um apart. The limit is 2.4%
-at full-load power, the requirements' 3% at 1.25 times it. Runs s4 and s6
-(the signed-off run, from a clean checkout) gave the same figures.
+The sign-off IR check solves both rails at the slow corner (0.63 V) with
+the workload's standard-cell power and the macros' estimated access power.
+Each rail is fed from 15 bump sites of a 50 um array of 6 columns by 5 rows
+centred on the die, the rails alternating like a checkerboard, each site on
+its net's nearest M9 strap, at most 2.47 um away
+(``signoff/ribble_flp.sources.toml``). The limit is 2.4% at full-load power,
+the requirements' 3% at 1.25 times it. Run n3_ir (``signoff run
+signoff/ribble_flp.toml --only power,ir`` on layout n3 at commit 53e8eaa)
+gave:
 
 ===== ================== ======== =====================================
 Rail  Worst drop         Share    Where (um)
 ===== ================== ======== =====================================
-VDD   11.37 mV of 0.7 V  1.62%    x 46.4, y 69.0, west of the crossbar
-VSS   13.53 mV of 0.7 V  1.93%    x 273.7, y 25.2, beside queue 3's
-                                  second bank in the southeast corner
+VDD   9.97 mV of 0.63 V  1.58%    x 46.4, y 128.2, at descriptor table 1
+VSS   9.59 mV of 0.63 V  1.52%    x 46.4, y 127.8, at descriptor table 1
 ===== ================== ======== =====================================
 
-The crossbar's lane registers lie between x = 52.6 and 84.9 um and
-y = 32.1 and 126.6 um. The worst VDD drop lies just west of that region,
-between it and the framer, where the crossbar's select logic and the
-descriptor column meet, as the requirements expect. The worst VSS drop lies
-instead at the south edge under queue 3's second bank, 25 um below the first
-row of ground bumps. The VDD rows start at y = 25 um and the VSS rows at
-y = 50 um, so the south strip is the farthest from a ground bump, and the
-bank there is charged with its estimated 1.5 mW.
-``make ir_map`` draws both rails from the run's node voltages into
-``doc/ir_map.png``, VDD on the left and VSS on the right, from no drop
-(blue) to the limit (red).
+The worst drop on both rails lies at the column of descriptor macros along
+the west side, each charged with its estimated 0.8 mW, between the bump
+columns at x = 21 and 71 um. Most of the drop is where the current crowds
+into the mesh around each bump: with the M8 and M9 straps every 10.8 um and
+the same bumps, layout b7 gave 2.91% on VDD (run ir30), and with 24 sites
+(6 by 4) 2.47% on VDD and 3.12% on VSS (run ir24). Straps every 5.4 um bring
+it to the figures above. ``make ir_map`` draws both rails from the run's
+node voltages into ``doc/ir_map.png``, VDD on the left and VSS on the right,
+from no drop (blue) to the limit (red).
 
 .. image:: ir_map.png
-   :alt: Static IR drop of VDD and VSS in run s4
+   :alt: Static IR drop of VDD and VSS in run n3_ir

@@ -556,9 +556,13 @@ Power grid
 Signal wires use M2 to M7, and M1 carries only the cells' own pins, so
 signals stay within M1 to M7. M8 and M9 carry only power, as a mesh over the
 whole block that steps down through M7 to straps on M5 and M6 and to the M1
-and M2 rails, and reaches each macro's M4 supply pins. The supply enters from
-bumps at a 50 um pitch, about 24 sites over the block, which the sign-off
-configuration gives as power sources.
+and M2 rails, and reaches each macro's M4 supply pins. Its M8 and M9 straps
+lie every 5.4 um, twice as dense as M7's, because with a bump every 50 um
+most of the drop lies where the current crowds into the mesh around each
+bump. The supply enters from bumps at a 50 um pitch: 30 sites on an array of
+6 columns by 5 rows centred on the die, the two rails alternating like a
+checkerboard, 15 for each rail, which the sign-off configuration gives as
+power sources.
 
 The requirement is a static drop of at most 3% on each rail at 1.25 times
 full-load power. Static drop is linear in current, so this equals 2.4% at
