@@ -136,3 +136,26 @@ SS, hold +3.8 ps at FF in every mode) and power passed, and ``make hold_gap``
 on its tables gave a largest gap of 4.10 ps in every mode. Its clock check
 and goals had not ended when it was stopped at the end of the session. ``.ci/run``
 passed in 1,337 s on commit 000793f from an empty build folder and HOME.
+
+Reset repair (2026-12-23)
+-------------------------
+
+Layouts n1 to n3 lay out the RTL with the reset masks (commit 33224d2), and
+e10 and e11 replay the drop counter change on n3 (``reset-masks.rst``).
+Runs ir24 and ir30 judged power and IR drop at SS on b7 with 24 and 30 bump
+sites, and n3_ir on n3 with 30. Setup and hold are the flow's last
+figures; cells count the final netlist without taps and fill.
+
+========= ==================== ========= ======== ======= ========== ============
+Run       Stage reached        Setup WNS Hold WNS Cells   Area (um2) Record
+========= ==================== ========= ======== ======= ========== ============
+n1        final, skew 96.8 ps  +9.8 ps   +5.0 ps  \-      \-         reset-masks
+n2        final, skew 92.8 ps  +1.2 ps   +4.5 ps  \-      \-         reset-masks
+n3        final                +1.0 ps   +4.6 ps  112,726 CELLS_N3   reset-masks
+e10       ECO, final           -199.2 ps +4.3 ps  \-      \-         reset-masks
+e11       ECO, final           -3.7 ps   +5.0 ps  114,469 CELLS_E11  reset-masks
+ir24      sign-off, power, ir  \-        \-       112,472 \-         reset-masks
+ir30      sign-off, power, ir  \-        \-       112,472 \-         reset-masks
+n3_ir     sign-off, power, ir  \-        \-       112,726 \-         reset-masks
+========= ==================== ========= ======== ======= ========== ============
+

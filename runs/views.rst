@@ -167,3 +167,41 @@ setup slack at SS (-85.6 against -65.5 ps). These views carry their own
 budgets, and the sign-off of the block with the specification's port
 budgets is that of run s17. A chip top that timed release 1.2's views must
 time release 1.3's again.
+
+Run v4 wrote the views of the base n3 and of the change on it (run e11)
+with ``make views``, ``make eco_views`` and ``make eco_compare_views`` at
+commit 53e8eaa, eight threads, beside the whole sign-off run s18. Every
+check passed: both abstracts are 292.464 by 226.800 um with 1,272 pins,
+``VDD`` and ``VSS`` on M8 and M9, obstructions over M1 to M7; the pin order
+holds 1,270 pins on the edges and layers of ``flow/pins.tcl``, in order;
+each SDC file read back cleanly. The signal pins of the final DEFs are the
+same text as b7's, and only the supply pins changed: the M8 and M9 straps
+now lie every 5.4 um, so ``VDD`` and ``VSS`` have twice the shapes. The
+change's SPEF files are 253,792,428 bytes each.
+
+Port paths of the change's models and routed block, from
+``build/ribble_flp_drops/views/compare.rpt``, slack in ps, block / model:
+
+==================== ===== =============== =============== ===============
+Path                 Check SS              TT              FF
+==================== ===== =============== =============== ===============
+from beat_data[7]    setup 680.9 / 680.8   677.1 / 677.0   674.9 / 674.8
+from beat_data[7]    hold  -200.5 / -200.5 -174.2 / -174.2 -162.4 / -162.4
+from q1_ready        setup 305.2 / 302.8   375.6 / 373.4   417.1 / 414.7
+from q1_ready        hold  -148.4 / -146.7 -131.2 / -129.6 -128.6 / -126.8
+to q1_data[5]        setup -153.5 / -154.2 22.3 / 21.9     116.3 / 116.0
+to q1_data[5]        hold  530.3 / 530.2   380.8 / 380.7   299.8 / 299.8
+from ring_in_data[3] setup 5311.7 / 5311.9 5375.5 / 5375.7 5411.1 / 5411.2
+from ring_in_data[3] hold  -68.0 / -68.3   -61.5 / -61.8   -58.5 / -58.8
+to ring_out_data[3]  setup 5135.6 / 5135.0 5236.7 / 5236.3 5291.6 / 5291.2
+to ring_out_data[3]  hold  252.3 / 252.5   175.0 / 175.1   132.1 / 132.2
+==================== ===== =============== =============== ===============
+
+Model and block agree within 2.4 ps (``q1_ready`` setup). Against v3 the
+port paths moved by up to 68 ps: ``q1_data[5]`` has 68 ps less setup slack
+at SS (-153.5 against -85.6 ps), and ``q1_ready`` 60 ps less setup and
+52 ps more hold slack. n3 is placed afresh throughout, and the paths were
+not traced further. These views carry their own budgets from the clock edge at the
+port; the sign-off of the block with the specification's port budgets is
+that of the whole sign-off runs. A chip top that timed release 1.3's
+earlier views must time these again.
