@@ -59,17 +59,17 @@ Layout runs
 -----------
 
 Setup and hold are the flow's last figures at SS and FF. Cells count the
-final netlist without taps and fill (``make repair_cells``).
+final netlist without taps, fill and SRAMs.
 
 ====== ============================================ ========= ======== ======== ======== =======
 Run    Flow                                         Setup WNS Hold WNS Spread   Cells    Result
 ====== ============================================ ========= ======== ======== ======== =======
 n1     b7's flow, RTL of 33224d2                    +9.8 ps   +5.0 ps  96.8 ps  \-       skew
 n2     n1 with M8 and M9 every 5.4 um, 16 tries     +1.2 ps   +4.5 ps  92.8 ps  \-       skew
-n3     n2 with release 1.3's outline kept and the   +1.0 ps   +4.6 ps  50.6 ps  112,726  base
+n3     n2 with release 1.3's outline kept and the   +1.0 ps   +4.6 ps  50.6 ps  112,714  base
        SRAM clock's second buffer (commit d62a340)
 e10    drop counter change on n3, e9's flow         -199.2 ps +4.3 ps  62.7 ps  \-       setup
-e11    e10 with the change's repair settings        -3.7 ps   +5.0 ps  55.0 ps  114,469  change
+e11    e10 with the change's repair settings        -3.7 ps   +5.0 ps  55.0 ps  114,457  change
 ====== ============================================ ========= ======== ======== ======== =======
 
 The synthesis of the new RTL has 84 um2 more cell area (16,814.4 against

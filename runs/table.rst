@@ -151,11 +151,11 @@ Run       Stage reached        Setup WNS Hold WNS Cells   Area (um2) Record
 ========= ==================== ========= ======== ======= ========== ============
 n1        final, skew 96.8 ps  +9.8 ps   +5.0 ps  \-      \-         reset-masks
 n2        final, skew 92.8 ps  +1.2 ps   +4.5 ps  \-      \-         reset-masks
-n3        final                +1.0 ps   +4.6 ps  112,726 CELLS_N3   reset-masks
+n3        final                +1.0 ps   +4.6 ps  112,714 20,464.4   reset-masks
 e10       ECO, final           -199.2 ps +4.3 ps  \-      \-         reset-masks
-e11       ECO, final           -3.7 ps   +5.0 ps  114,469 CELLS_E11  reset-masks
+e11       ECO, final           -3.7 ps   +5.0 ps  114,457 20,667.8   reset-masks
 ir24      sign-off, power, ir  \-        \-       112,472 \-         reset-masks
 ir30      sign-off, power, ir  \-        \-       112,472 \-         reset-masks
-n3_ir     sign-off, power, ir  \-        \-       112,726 \-         reset-masks
+n3_ir     sign-off, power, ir  \-        \-       112,714 \-         reset-masks
 ========= ==================== ========= ======== ======= ========== ============
 
