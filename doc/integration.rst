@@ -69,39 +69,44 @@ sign-off run has been made.
 Changes in release 1.3
 ----------------------
 
-Release 1.3 lays the same RTL out again as layout b7, with fewer repair
-cells, and replays the drop counter change of release 1.2 on it (run e9).
-Its function and registers are those of release 1.2.
+Release 1.3 lays the RTL out again with fewer repair cells, with the reset
+masks repaired (see Resets in the interface) and a denser top mesh, as
+layout n3, and replays the drop counter change of release 1.2 on it (run
+e11). Its registers are those of release 1.2. A reset now keeps its
+domain's output valids low until the logic's reset ends, and the ring node
+takes and passes no word from the assertion on.
 
 ==================== =========================================================
 Item                 Release 1.3 against release 1.2
 ==================== =========================================================
-ports and pins       unchanged: the final DEFs of f6, b7 and e9 have the same
-                     die area and the same PINS section (all 1,270 pins, in
-                     the same order, layers and shapes), so the LEF abstract
-                     keeps its outline and pins
-macros and supplies  the same macro places and the same supply nets and
-                     straps (the final DEFs' SPECIALNETS are the same text)
+ports and pins       the die area and every signal pin are unchanged (the
+                     final DEFs' signal pins are the same text as f6's), so
+                     the LEF abstract keeps its outline and signal pins
+supplies             the M8 and M9 straps of ``VDD`` and ``VSS`` now lie
+                     every 5.4 um instead of 10.8 um, so the supply pins
+                     have twice the shapes
+macros               the same places
 scan chains          new contents and order, same lengths and polarities at
                      ``scan_out``; the chip's patterns must be generated
                      again (see Scan chains)
-``core_clk`` tree    insertion delay 330.5 ps and skew 68.5 ps at SS on e9,
+``core_clk`` tree    insertion delay 316.8 ps and skew 55.0 ps at SS on e11,
                      against 305.7 and 56.5 ps on e5 (own clock check)
-cells and power      114,112 cells and 20,820.8 um2 against 124,843 and
-                     21,736.7 um2; full-load standard-cell power 42.81 mW at
+cells and power      114,457 cells and 20,667.8 um2 against 124,843 and
+                     21,736.7 um2; full-load standard-cell power 42.74 mW at
                      SS against 44.25 mW (power check)
-hand-off views       to be written from the release 1.3 database by ``make
-                     eco_views``; not yet made for release 1.3
+hand-off views       written from e11 by ``make eco_views`` (run v4); port
+                     paths moved by up to 68 ps against the earlier views
+                     (``runs/views.rst``)
 ==================== =========================================================
 
-The sign-off figures of release 1.3 will be given in ``runs/signoff.rst``
-and the README once its sign-off runs have been made.
+The sign-off figures of release 1.3 are given in ``runs/signoff.rst`` and
+the README.
 
 Outline and pins
 ----------------
 
 The block's signal and clock wires use M1 to M7 (the clock M4 to M7). No
-signal net in the final DEF of f6 has a wire or via on M8 or M9. Route none
+signal net in the final DEF of the change has a wire or via on M8 or M9. Route none
 of your signals over the block on M1 to M7. M8 and M9 carry only the block's
 power mesh and its supply pins (see Power).
 
@@ -251,19 +256,25 @@ Resets
 
 ``core_rst_n`` resets the core and ``ring_rst_n`` the ring node, both active
 low. Each is asserted asynchronously and masks its domain's output valids at
-once. The domain's logic is then reset synchronously from the second rising
-edge of its clock after the assertion to the fourth after the release, so
-its clock must run during the reset. The domain takes its first input word
-at the fifth rising edge after the release.
+once, until the logic's reset ends. The domain's logic is reset
+synchronously from the second rising edge of its clock after the assertion
+to the fourth after the release, so its clock must run during the reset.
+This holds for a pulse of any width. The domain takes its first input word
+at the fifth rising edge after the release. The assertion reaches the ring
+node's registers and the ``qN_valid`` ports within 1 ns of the pin at SS.
 
 ============================ ============================ =========================
 Port                         ``core_rst_n`` alone         ``ring_rst_n`` alone
 ============================ ============================ =========================
-``qN_valid``                 low from the assertion       unchanged
+``qN_valid``                 low from the assertion to    unchanged
+                             the fourth edge after the
+                             release
 ``beat_*``                   dropped from the assertion   taken, parsing goes on
                              to the fourth edge after
                              the release
-``ring_out_valid``           unchanged                    low from the assertion
+``ring_out_valid``           unchanged                    low from the assertion to
+                                                          the fourth edge after the
+                                                          release
 ``ring_in_*``                passed on, an access to the  ignored, words for other
                              core answered error          nodes too
 ``bist_done``, ``bist_fail`` cleared                      unchanged
@@ -271,15 +282,16 @@ Port                         ``core_rst_n`` alone         ``ring_rst_n`` alone
 
 A core reset alone empties the pipeline and the queues and clears the match
 enables, the overflow flags, the error counters and the memory test
-results. It keeps the match values and masks, the profiles and the
-descriptor tables. The messages that were queued or in flight are lost with
+results. It keeps the match values and masks, the profiles, the
+descriptor tables and the staging register. The messages that were queued or in flight are lost with
 their credits, including the rest of a lane whose first messages had
 already been transferred. Once software has enabled the match entries
 again, the link partner must restore all 128 credits of every queue before
 it sends the next flit.
 
-A ring reset alone leaves the core parsing. An access that the node had
-already handed to the core runs once there and its answer is discarded. A
+A ring reset alone leaves the core parsing. An access whose request the
+node took before the assertion runs once in the core, and its answer is
+discarded. A
 request for the node that arrives after the release while that access is
 still running is answered busy.
 
