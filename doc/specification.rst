@@ -1185,3 +1185,9 @@ buffering for timing could not be cut without spending as much area and
 power elsewhere, so both layouts miss the predicted area by about 20 to
 30 um2, and power fell by about 1.9 mW at the typical corner where 3.2 mW
 was predicted. The predictions and goals stand as written.
+
+The reset repair lays the block out again as layout n3, with the change on
+it as run e11 (``runs/reset-masks.rst``). n3 has 112,714 cells and
+20,464.4 um2 and e11 114,457 cells and 20,667.8 um2, within both area goals.
+The sign-off now takes ``power_mw`` at the slow corner, where the goals on
+it apply too: n3 gives 64.94 mW at SS (run n3_ir), 0.14 mW over its goal.

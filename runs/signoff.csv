@@ -1,19 +1,19 @@
 name,figure,value
 ribble_flp,bench_beats_per_cycle,1
 ribble_flp,bench_latency_cycles,8
-ribble_flp,cell_area_um2,21539.6
+ribble_flp,cell_area_um2,20464.4
 ribble_flp,core_area_um2,64106.3
 ribble_flp,die_area_um2,66330.8
 ribble_flp,excepted_endpoints,532
 ribble_flp,exceptions,23
-ribble_flp,hold_slack_ns,0.011788
+ribble_flp,hold_slack_ns,0.002805
 ribble_flp,max_delays_ns,1
 ribble_flp,period_ns,1
-ribble_flp,power_mw,67.9877
-ribble_flp,setup_slack_ns,0.029462
-ribble_flp,synth_cells,97412
+ribble_flp,power_mw,64.9395
+ribble_flp,setup_slack_ns,0.009454
+ribble_flp,synth_cells,97899
 ribble_flp,timed_endpoints,253706
-ribble_flp,wire_length_um,1.53558e+06
+ribble_flp,wire_length_um,1.53346e+06
 ribble_flp_drops,bench_beats_per_cycle,1
 ribble_flp_drops,bench_latency_cycles,8
 ribble_flp_drops,cell_area_um2,20820.8

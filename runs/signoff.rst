@@ -754,3 +754,45 @@ most 4.32 ps under the flow's over the 2,000 worst ends of each mode
 (``u_queue_2.g_record[15].held[8]$_DFF_P_/D``, flow 11.74 ps, sign-off
 7.42 ps), 0.02 ps more than the flow's aim of 4.3 ps; the worst sign-off
 slack, 3.56 ps, read 6.82 ps in the flow.
+
+s18: the base n3 (reset repair), SIGNOFF FAIL on a stale pending row and the power goal
+---------------------------------------------------------------------------------------
+
+Run s18 is ``signoff run signoff/ribble_flp.toml -j 12 --record`` on layout
+n3, started at commit 53e8eaa, with the views of run v4 and the own checks'
+tests beside it. It took 57 minutes and ended::
+
+    PASS  crossings    13 of 13 items passed, 345 s
+    PASS  rtl          6 of 6 items passed, 715 s
+    PASS  lvs          7 of 7 items passed, 1288 s
+    PASS  drc          3 of 3 items passed, 1417 s
+    PASS  slack        84 of 84 items passed, 1605 s
+    PASS  ir           2 of 2 items passed, 1847 s
+    PASS  routing      6 of 6 items passed, 2186 s
+    PASS  sdc          39 of 39 items passed, 3396 s
+    FAIL  goals        4 of 6 items passed, 0 s
+            fail pending/cell_area_um2: nothing fails under the pending row
+              ribble_flp:goals:cell_area_um2: remove the row
+            fail power_mw: 64.939 (at most 64.8) [open: ...]
+    SIGNOFF FAIL ribble_flp (not signed off): 27 passed; failed: goals;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed. The run read the pending file of its start
+commit, whose row for the cell area was removed at commit 61b0422 once the
+area was known to be met; with the committed file the same figures leave
+only the open power goal. Figures from
+``build/signoff/ribble_flp/report.json``: setup +9.5 ps in func and bist at
+SS (``q1_ready`` into queue 1's message gate; output paths +29.7 ps), hold
++2.8 ps at FF in func and bist and +3.6 ps in shift and capture, IR drop
+1.58% on VDD and 1.52% on VSS at 0.63 V from the 30 bump sites, 0 DRC
+violations (138 of 690 windows), LVS passed, mutants 29 of 30 and 19 of 20
+(survivors 27 and 106), coverage 100% of lines and 99.23% of branches,
+clock latency 276.1 ps and skew 35.9 ps at SS, cell area 20,464.4 um2 and
+power 64.94 mW at SS, of which the SRAMs are 49.04 mW. The rtl check proved
+all 29,869 registers and 647 outputs. The run wrote the 15 figures of
+``ribble_flp`` into ``runs/signoff.csv``.
+
+``make hold_gap`` on s18's tables: the sign-off's hold slack lies at most
+4.15 ps under the flow's in every mode (aim 4.3 ps), at
+``u_crossbar_control.describe_window[526]``. The worst sign-off hold end,
+``u_framer.input_data[73]`` at 2.81 ps, reads 1.51 ps in the flow.
