@@ -796,3 +796,48 @@ all 29,869 registers and 647 outputs. The run wrote the 15 figures of
 4.15 ps under the flow's in every mode (aim 4.3 ps), at
 ``u_crossbar_control.describe_window[526]``. The worst sign-off hold end,
 ``u_framer.input_data[73]`` at 2.81 ps, reads 1.51 ps in the flow.
+
+s19: the change's configuration on e11, SIGNOFF OPEN on the power goal
+----------------------------------------------------------------------
+
+Run s19 is ``signoff run signoff/ribble_flp_drops.toml -j 12 --record`` on
+the change replayed on n3 (run e11), started at commit 9bfa2a3 after s18
+had ended. It took 58 minutes and ended::
+
+    PASS  frozen       7 of 7 items passed, 427 s
+    PASS  equiv        6 of 6 items passed, 454 s
+    PASS  lvs          7 of 7 items passed, 567 s
+    PASS  rtl          7 of 7 items passed, 1200 s
+    PASS  drc          3 of 3 items passed, 1270 s
+    PASS  slack        84 of 84 items passed, 1397 s
+    PASS  ir           2 of 2 items passed, 1528 s
+    PASS  sdc          39 of 39 items passed, 2924 s
+    PASS  routing      6 of 6 items passed, 2962 s
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail power_mw: 64.898 (at most 64.7) [open: ...]
+            note: nets_rerouted = 4655, with no bound
+    SIGNOFF OPEN ribble_flp_drops (not signed off): 28 passed; open: goals;
+      not applicable: antenna, rebuilt, levels, faults, record
+
+Figures from ``build/signoff/ribble_flp_drops/report.json``: setup +6.8 ps
+in func and bist at SS (``q1_ready`` into queue 1's message gate, as on
+n3), hold +3.6 ps at FF in func and bist and +1.9 ps in shift and capture,
+IR drop 1.59% on VDD and 1.52% on VSS at 0.63 V, 0 DRC violations, LVS
+passed, 2,052 cells added, 309 removed, 0 resized, 0 moved and 4,655 nets
+rerouted, mutants 29 of 30 and 19 of 20 (survivors 27 and 107, the same
+mutations as 27 and 106 of the base), coverage 100% of lines and 99.25% of
+branches, clock latency 276.7 ps and skew 36.6 ps at SS, cell area
+20,667.8 um2 (within its goal of 20,800) and power 64.90 mW at SS, of which
+the SRAMs are 49.04 mW. The run wrote the 15 figures of
+``ribble_flp_drops`` into ``runs/signoff.csv``.
+
+The rtl check left 30 of 92,908 compare points of the drop counters on
+random cycles (s17 on e9: 16), and 64 random runs of 20,000 cycles found
+no difference. The equiv check proved every point against the patched
+synthesis. What keeps these bits from a proof was not found.
+
+``make hold_gap`` on s19's tables: at most 4.14 ps in every mode, at the
+same crossbar end as on n3. The worst sign-off hold end in shift and
+capture, ``u_framer.input_data[73]`` at 1.87 ps, reads 0.36 ps in the flow:
+the flow's hold repair leaves that beat input below its aim of 4.3 ps, and
+the sign-off reads it better.
