@@ -841,3 +841,16 @@ same crossbar end as on n3. The worst sign-off hold end in shift and
 capture, ``u_framer.input_data[73]`` at 1.87 ps, reads 0.36 ps in the flow:
 the flow's hold repair leaves that beat input below its aim of 4.3 ps, and
 the sign-off reads it better.
+
+s20: the base n3 again with the committed pending file, SIGNOFF OPEN
+--------------------------------------------------------------------
+
+Run s20 repeated s18 (``signoff run signoff/ribble_flp.toml -j 12
+--record``) on the same layout, started at commit 9bfa2a3, whose pending
+file lists only the power goals. It took 46 minutes, gave every figure of
+s18 again (``runs/signoff.csv`` unchanged) and ended::
+
+    OPEN  goals        4 of 5 items passed, 0 s
+            fail power_mw: 64.939 (at most 64.8) [open: ...]
+    SIGNOFF OPEN ribble_flp (not signed off): 27 passed; open: goals;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
