@@ -148,7 +148,8 @@ covering run, with the commit or run that gave it.
        descriptor tables, which a core reset keeps.
      - high
      - Two further flops make the logic's reset synchronous at both edges.
-       The asynchronous reset masks only the output valids.
+       The asynchronous reset masks the output valids and the ring node's
+       take, and the mask stays closed until the logic's reset ends.
      - core_reset, ring_reset
      - pass in RTL simulation; the timing of the reset path is judged by sign-off
    * - S4

@@ -264,7 +264,8 @@ samples the beat. It is 8 cycles, against the specification's limit of 12.
 
 A run of beats that each bring one queue three or four lanes writes both of
 its banks in every cycle, so its port can pause, with messages held, until
-the run ends. Nothing is lost or reordered. Otherwise a message that a queue
+the run ends, and presents a held message again by edge b + 9 of the run's
+last beat b. Nothing is lost or reordered. Otherwise a message that a queue
 holds is presented by edge b + 9 of its beat or the edge after the previous
 transfer, whichever is later.
 
@@ -301,8 +302,8 @@ in a cycle in which a word also passes, the answer leaves first and the
 passing word waits in the one-word insertion buffer. The buffer empties in
 the next cycle that brings no word or brings a request that the node takes.
 The node runs one access at a time. An access ends when its answer is
-ready, so a request that arrives in the cycle in which the answer leaves
-starts a new access. A request that the node takes while an access is
+ready, one cycle before the answer leaves, so a request that arrives in that
+cycle starts a new access. A request that the node takes while an access is
 running is answered busy. A busy answer leaves one ``ring_clk`` cycle after
 its request arrives, as a passing word does.
 
@@ -311,7 +312,7 @@ Accesses
 
 The node hands each access to the core. Register accesses complete within
 ten ``core_clk`` cycles. At the rated clocks the answer to a register access
-leaves the node three ``ring_clk`` cycles after its request arrives. A
+leaves the node four ``ring_clk`` cycles after its request arrives. A
 descriptor access waits for a cycle in which its table is not read for a
 beat. If 256 ``core_clk`` cycles pass without one, as under full load, the
 access is dropped and answered busy, and the table is unchanged. The 256

@@ -209,9 +209,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after placement; scan_en drives their SE pins and the clock gates' SE pins"
 
-# Power at full load in functional mode. Each rail's bumps stand 50 um
-# apart, VDD in rows at y = 25 + 50j and VSS in rows between them, each fed
-# at one point on the nearest M9 strap of its net.
+# Power at full load in functional mode. The bumps form an array of 6
+# columns by 5 rows, 50 um apart, the rails alternating like a checkerboard,
+# each fed at one point on the nearest M9 strap of its net.
 [power]
 mode = "func"
 
