@@ -854,3 +854,23 @@ s18 again (``runs/signoff.csv`` unchanged) and ended::
             fail power_mw: 64.939 (at most 64.8) [open: ...]
     SIGNOFF OPEN ribble_flp (not signed off): 27 passed; open: goals;
       not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ad1 and ad2: descriptor decode of address bit 15
+------------------------------------------------
+
+The tables run reads ``9000`` and writes ``9C01`` after its unmapped
+addresses: each differs from a descriptor table's word (table 0's entry 0,
+table 3's word 1) only in bit 15, so both must be answered error. Run ad1
+is ``signoff run signoff/ribble_flp.toml --only bench -j 6`` and
+``signoff run signoff/ribble_flp_drops.toml --only bench -j 6`` with that
+bench: 16 of 16 items passed on each. Run ad2 is the same two runs in a
+copy whose descriptor decode in ``rtl/flp_config.sv`` compares
+``request_address[14:12]`` in place of ``[15:12]``; the tables run failed
+on both configurations, and on both accesses::
+
+    FAIL  bench        15 of 16 items passed, 30 s
+            fail run/test=tables: BENCH FAIL, after: ERROR 1983370 ns core edge 1983:   read 9000 data 00000000 answered done, expected error
+    ERROR 2033370 ns core edge 2033:  write 9c01 data 5a5aa5a5 answered done, expected error
+
+The two accesses take fixed data, so the random accesses of the run that
+follow are drawn as before.

@@ -2506,6 +2506,11 @@ module ribble_flp_tb;
       foreach (unmapped[i]) begin
         ring_check(i % 2 ? OPCODE_WRITE : OPCODE_READ, unmapped[i], random_word(), unused);
       end
+      // Addresses that differ from a descriptor table's word only in bit 15:
+      // a read of table 0's entry 0 and a write of table 3's word 1, both
+      // unmapped (fixed data, so that the random accesses below stay as they were)
+      ring_check(OPCODE_READ, 16'h9000, 32'h0, unused);
+      ring_check(OPCODE_WRITE, 16'h9C01, 32'h5A5A_A5A5, unused);
       for (int opcode = 2; opcode < 8; opcode++) begin
         ring_check(opcode, opcode % 2 ? match_address(1, 0) : profile_address(3), random_word(),
                    unused);
