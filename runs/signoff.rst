@@ -874,3 +874,8 @@ on both configurations, and on both accesses::
 
 The two accesses take fixed data, so the random accesses of the run that
 follow are drawn as before.
+
+``.ci/run`` then passed in 702 s on commit b2bc390 from an empty build
+folder and HOME, with mutants 29 of 30 and 19 of 20 on both configurations
+(survivors 27 and 106, 107 on the change, as before) and the bench's 16
+items passed on each.
